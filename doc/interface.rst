@@ -123,8 +123,9 @@ Clocks
 ------
 
 ``clk_reg`` is made by a flip-flop on ``clk`` that samples ``clk_reg_phase``.
-``clk_reg`` therefore rises one ``clk`` cycle after ``clk_reg_phase`` is
-sampled high, and falls one cycle after it is sampled low. You must drive
+``clk_reg`` therefore rises at the ``clk`` edge that samples
+``clk_reg_phase`` high, and falls at the edge that samples it low, one cycle
+after the input changed. You must drive
 ``clk_reg_phase`` so that it toggles at every ``clk`` edge, in phase with the
 clock of the register master: drive it high in the ``clk`` cycle that ends
 with the ``clk`` edge on which the master's clock rises. ``clk_reg`` then
@@ -465,7 +466,8 @@ Resets
      - Returns the RW registers to their defaults and drops AXI4-Lite transfers in progress. All AXI4-Lite ready and valid outputs are low during the reset. The core keeps running; descriptors updated 8 or more ``clk`` cycles after the reset begins use the default thresholds, and the default ACK delay applies from the next tick advance after that.
 
 The minimum lengths cover the block's own reset pipeline. ``rst_n`` reaches
-the slices through three register stages, and events already on their way
+the inner slices through three register stages and the outer ones through
+four, and events already on their way
 back must reach the top while its own logic is still in reset. An access in
 the first cycle after either reset ends is served normally: a register access
 accepted in the first ``clk_reg`` cycle after ``s_axi_aresetn`` rises sees the
@@ -480,8 +482,8 @@ Scan
 In shift mode (``scan_en`` high, ``clk`` at 100 MHz) the 17 chains shift one
 bit per ``clk`` edge, except chain 16, which holds the register domain and
 shifts on ``clk_reg`` (50 MHz). The ``clk_reg`` divider is not scanned. The
-scan flip-flops invert, so a chain may return its input inverted; the chain
-lengths and polarities are listed in the integration notes.
+scan flip-flops have only an inverting output, so a chain with an odd number
+of flip-flops returns its input inverted.
 
 Slice boundary
 --------------

@@ -1,0 +1,141 @@
+Integration notes
+=================
+
+``ack_coalescer`` is delivered as a hard block of 562 x 113 um that sits
+between the receive parser to the south and the transmit engine to the
+north. Its descriptor link faces the parser and its record link faces the
+transmit engine, both within the span of the central spine. You connect it to
+the chip's core clock, to the register master's AXI4-Lite port, to two resets
+and to the scan chains. The ports and their behaviour are defined in the
+Interface specification, and the pin sides in the Design specification,
+section Floorplan.
+
+Clocks
+------
+
+``clk`` enters at the middle of the south edge. Drive it from the chip's core
+clock tree.
+
+The block makes ``clk_reg`` itself from ``clk`` and ``clk_reg_phase``, so it
+needs no second clock pin. You must drive ``clk_reg_phase`` from a flip-flop
+on ``clk`` that is high in the ``clk`` cycle before each rising edge of the
+register master's clock. Where the chip makes the master's clock with its own
+divide-by-2 flip-flop, the simplest source is that flip-flop's inverted
+output, which is the value that the flip-flop loads at the next edge.
+``clk_reg_phase`` is timed as an input on ``clk`` (see the Design
+specification, section Timing budgets). Keep it toggling at every ``clk``
+edge in both modes and during both resets, because the register block and
+scan chain 16 need ``clk_reg`` edges then.
+
+``clk_reg`` rises at the ``clk`` edge that samples ``clk_reg_phase`` high,
+which is the edge on which the master's clock rises. The block adds its own
+clock tree delay, so its register block sees ``clk_reg`` at its mean arrival,
+like every other register of the block. After power-up ``clk_reg`` is unknown
+until the first ``clk`` edge, and from then on it follows ``clk_reg_phase``.
+
+Every port budget counts from the mean clock arrival at the block's port
+registers, not from the clock pin. The block's own tree is therefore not
+part of any budget, and the chip's tree must be balanced to that arrival:
+
+* The chip's registers on the descriptor and record links must be clocked at
+  the same time as the block's port registers on ``clk``.
+* The register master's registers on the AXI4-Lite port must be clocked at
+  the same time as the block's port registers on ``clk_reg``.
+
+The Liberty views time every arc from the ``clk`` pin, with the block's own
+tree inside the arc. Balanced as above, the chip's registers on a link are
+clocked later than the block's ``clk`` pin by the block's mean insertion
+delay to the port registers of that link. On ``clk_reg`` this delay also
+includes the divider and the ``clk_reg`` tree, so the register master's
+clock is balanced on its own. Any difference between the chip's arrival and the block's mean
+arrival comes out of the budget of every port on that clock.
+
+Resets
+------
+
+Both resets are synchronous and active low. Drive ``rst_n`` from a flip-flop
+on ``clk`` and ``s_axi_aresetn`` from the register master's reset logic on its
+clock. The minimum length of each reset is given in the Interface
+specification, section Resets. ``clk`` must run during both resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Leaves running
+   * - ``rst_n``
+     - Flow state, queues and pipelines, records not yet sent, ticks, the timer wheel and the record counters
+     - The registers, the AXI4-Lite port and ``clk_reg``
+   * - ``s_axi_aresetn``
+     - The registers (back to their defaults) and AXI4-Lite transfers in progress
+     - The core, its flow state and ``clk_reg``
+
+The register master keeps working across a core reset. Transfers that the
+block has accepted complete, and the master can poll ``STATUS`` to learn when
+the descriptor link opens after the state fill. The parser sees the same
+event as ``desc_ready`` rising. At power-up you can assert both resets
+together and release them in either order.
+
+Hand-off views
+--------------
+
+Make builds the hand-off views in ``build/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Corners or modes
+     - Use
+   * - GDS
+     -
+     - Chip assembly
+   * - LEF
+     -
+     - Chip floorplan and routing, with the pin shapes and layers
+   * - Liberty
+     - SS, TT, FF
+     - Chip timing and power
+   * - Verilog netlist
+     -
+     - Chip netlist, simulation and LVS
+   * - SPEF
+     -
+     - Flat timing with the block's parasitics
+   * - SDC
+     - ``func``, ``shift``
+     - The block's clocks and port budgets, to check the chip's constraints against
+
+The netlist and SPEF are written for each level. For flat timing you read
+the slice's netlist and SPEF once for each of ``u_slice0`` to ``u_slice3``.
+
+Floorplan placement
+-------------------
+
+Place the block with its rows horizontal and its south edge toward the
+receive parser. It routes signals on M1 to M7 and has its supply mesh on M8
+and M9. ASAP7 has no layer above M9, so no chip wire can cross the block, and
+every connection lands on a pin at its edge.
+
+The supply pins are the M9 straps of ``VDD`` and ``VSS``. Feed every strap
+over its whole length from the chip's grid. The top's share of the IR drop
+limit is computed with the supply at every point of those straps. A strap
+that is fed at a few points adds drop along M9, which is thin, and that drop
+is not part of the block's budget.
+
+Scan
+----
+
+The block has 17 scan chains on ``scan_in[16:0]`` and ``scan_out[16:0]``.
+Chains 0 to 7 and ``scan_en`` are on the west edge, chains 8 to 15 on the
+east edge, and chain 16 on the west edge beside the register port.
+Chains 0 to 15 shift on ``clk``. Chain 16 holds the register domain and
+shifts on ``clk_reg``, so ``clk_reg_phase`` must keep toggling in shift mode,
+and chain 16 moves one bit every two ``clk`` cycles. The ``clk_reg`` divider
+is not scanned.
+
+The scan flip-flops have only an inverting output, and each of them passes
+the inverse of its scan input to the next one. A chain with an odd number of
+flip-flops therefore returns its input inverted, and a chain with an even
+number returns it unchanged.

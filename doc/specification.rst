@@ -1,0 +1,661 @@
+Design specification
+====================
+
+Ieperlee-ACK is the receive acknowledgment coalescer of an 800 Gb/s RDMA NIC.
+It is built in ASAP7 for a 1.125 GHz core clock as a top level,
+``ack_coalescer``, that holds four copies of one hardened partition,
+``ack_slice``. Each slice keeps the receive state of 1,024 flows in four
+state banks (``fakeram_256x64``) and runs a 256-slot timer wheel in one
+``fakeram7_256x32``, so the block contains 20 SRAM macros. Everything that you
+can see at the ports and registers is defined in the Interface specification.
+This document describes how the block is built to meet it.
+
+Overview
+--------
+
+A descriptor enters the top's input register on the south edge. The
+dispatcher decodes its slice and bank and sends it to the slice once that
+bank has a credit. Every wire between the top and a slice is registered at
+both ends, so both links across the slice boundary use credits instead of a
+ready signal. On the way to and from a slice, a descriptor or an event passes
+plain register stages, called stations. The inner slices have one spine
+station on each link, and the outer slices a spine station and a corridor
+station.
+
+In the slice, the descriptor waits in the ingress queue of its bank. Each
+bank has its own read-modify-write pipeline. The queue head addresses the
+SRAM, the read data is registered beside the macro, the update stage applies
+the per-flow rules and the result is written back. Write-back forwarding
+lets back-to-back descriptors of one flow see each other. An update can send
+one record, which goes to the slice's event queue and from there, through
+the stations, to the event arbiter in the top. The arbiter takes one record
+per cycle from the four slices in round-robin order into the record output
+register on the north edge.
+
+Flows that owe a coalesced ACK are armed. Each slice marks armed flows by
+timer group in its wheel. A timer group is the 32 flows of a slice that share
+``flow[11:7]``, which are eight entries in each of its four banks. The
+scanner reads the wheel slot of the slice's current tick and issues a timer
+operation for every armed flow of each marked group. A timer operation enters
+the bank's pipeline like a descriptor and sees the same forwarding.
+
+Slice instances
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Position
+     - Orientation
+     - Stations on each link
+   * - ``u_slice0``
+     - Outer west
+     - R0
+     - 2 (spine, corridor)
+   * - ``u_slice1``
+     - Inner west
+     - R0
+     - 1 (spine)
+   * - ``u_slice2``
+     - Inner east
+     - Mirrored about the spine (MY)
+     - 1 (spine)
+   * - ``u_slice3``
+     - Outer east
+     - Mirrored about the spine (MY)
+     - 2 (spine, corridor)
+
+Units of the top
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - Descriptor input register
+     - Registers ``desc_valid`` and ``desc_data`` at the south edge
+   * - Dispatcher
+     - Decodes slice and bank, keeps one credit counter per bank (16 in all, each starting at ``QUEUE_DEPTH``) and sends at most one descriptor per cycle from its output register
+   * - Stations
+     - Register stages on every wire of the slice links (descriptors, events, credits, configuration, tick and reset)
+   * - Event arbiter
+     - Holds an event buffer of ``EVT_DEPTH`` entries per slice, returns ``evt_credit`` and grants the slices in round-robin order
+   * - Record output register
+     - Drives ``rec_valid`` and ``rec_data`` at the north edge
+   * - Record counters
+     - Count the records of each kind and slice on ``clk`` when they are transferred
+   * - Register block
+     - AXI4-Lite slave on ``clk_reg`` with the registers and the read path of the counters
+   * - Tick generator
+     - Counts ``TICK_PERIOD`` on ``clk`` and sends ``tick`` to the slices
+   * - Clock wrapper
+     - Holds the ``clk_reg`` divider flip-flop
+   * - Reset pipeline
+     - Registers ``rst_n`` and carries it to the slices through the stations
+
+Units of the slice
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - Input register
+     - Registers the descriptor link at the slice boundary
+   * - Ingress queues
+     - One per bank, ``QUEUE_DEPTH`` entries each, returning one ``desc_credit`` pulse per freed entry
+   * - Bank pipelines
+     - One per bank, with the arrival or timer select, SRAM read, read data register, update with forwarding and write-back
+   * - State banks
+     - Four ``fakeram_256x64`` macros behind the SRAM wrapper, one 64-bit entry per flow
+   * - Armed map
+     - 1,024 flip-flops, one per flow, read by the scanner
+   * - Tick unit
+     - Counts ticks received and not yet scanned, holds the current tick and the sampled ACK delay
+   * - Arm merge register
+     - Collects the groups armed during one tick, 32 bits
+   * - Timer wheel
+     - One ``fakeram7_256x32`` macro, one slot per tick value, one bit per timer group
+   * - Scanner
+     - Reads and clears the slot of the current tick and issues timer operations
+   * - Event queue
+     - Merges the banks' records, ``QUEUE_DEPTH`` entries, and feeds the output register
+   * - State fill
+     - After a reset, writes zero to every bank entry and wheel slot and then raises ``desc_open``
+
+A bank entry holds the expected PSN (24 bits), the unacknowledged bytes (20),
+the ECN mark count (8), the due tick (8) and the flags (4). The forwarding
+into the update stage is a 12-bit flow compare and a 64-bit select from every
+older update whose write is not yet readable from the SRAM, and it takes one
+cycle. A bank issues a descriptor or timer operation only when the event
+queue has room for every update already in flight, so no update waits on the
+event queue.
+
+Ticks and the wheel
+~~~~~~~~~~~~~~~~~~~
+
+When a slice's current tick advances, the slice samples ``ACK_DELAY`` into
+its tick unit, so every arm made during one tick targets the same slot. Arms
+collect in the arm merge register, which is written to the wheel with one
+read-modify-write per tick, before the scanner reads that slot. The scanner
+clears the slot that it reads and lets the current tick advance only after
+it has issued every operation of that slot. The update stage of a timer
+operation tests whether the flow is still armed and due. Only then does it
+send the ACK, disarm the flow, clear the unacknowledged bytes and write the
+entry back. A descriptor that finds its flow armed and due sends the
+coalesced ACK in its own update, so flows that keep receiving need no timer
+operation.
+
+Latency
+-------
+
+The table counts the register stages from the descriptor input register to
+the record output register. The queue head drives the SRAM address through
+the arrival and timer select, so the macro's own input register is the
+address stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Outer slices (cycles)
+     - Inner slices (cycles)
+   * - Top input register, dispatcher register
+     - 2
+     - 2
+   * - Stations toward the slice
+     - 2
+     - 1
+   * - Slice input register, ingress queue
+     - 2
+     - 2
+   * - SRAM read (macro input register, read data register)
+     - 2
+     - 2
+   * - Update
+     - 1
+     - 1
+   * - Event queue, slice output register
+     - 2
+     - 2
+   * - Stations toward the top
+     - 2
+     - 1
+   * - Event arbiter and record output register
+     - 1
+     - 1
+   * - Total (limit 15)
+     - 14
+     - 12
+
+The event buffers in the arbiter are bypassed when empty, so they add no
+cycle without contention.
+
+Throughput
+----------
+
+With flows spread evenly over the 16 banks, the dispatcher sends one
+descriptor per cycle and each bank sees one descriptor every 16 cycles on
+average. When every descriptor falls in one bank, that bank takes one per two
+cycles, because the read and the write of each update share the macro's
+single port. A full bank holds back the descriptors behind its head at the
+dispatcher, which keeps them in order.
+
+Descriptors have priority at a bank. A timer operation takes a free bank
+cycle, and after waiting 2,048 cycles it takes the next cycle by force. The
+scanner keeps one waiting timer operation per bank and restarts its wait when
+the operation issues, so two forced operations in one bank are at least
+2,048 cycles apart. A forced operation costs one SRAM cycle for the read, and
+a second for the write-back when it sends an ACK. The single-bank bound
+follows from that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Value
+   * - Bank cycles in a window of 1,000 cycles
+     - 1,000
+   * - Forced operations in the window, at most
+     - 1
+   * - Cycles that the forced operation takes, at most
+     - 2
+   * - Cycles left for descriptors
+     - 998
+   * - Descriptors at two cycles each
+     - 499
+
+The testbench reports the sustained rates in descriptors per 1,000 cycles,
+and the block must reach these floors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Traffic
+     - Figure
+     - Floor
+   * - Flows spread evenly over all banks
+     - ``bench_spread_per_kcycle``
+     - 999
+   * - Every flow in one bank, timer operations pending
+     - ``bench_bank_per_kcycle``
+     - 499
+
+Clocks and resets
+-----------------
+
+``clk`` enters at the middle of the south edge. ``clk_reg`` is made in the
+top's clock wrapper by one flip-flop on ``clk`` that samples
+``clk_reg_phase`` at every edge. The generated clock, a divide-by-2 of
+``clk``, is defined on a buffer after this flip-flop, because the tree
+builder cannot take a generated clock on the flip-flop's own output. Neither
+reset reaches the flip-flop and it is not scanned, so ``clk_reg`` runs
+through both resets and in shift mode. The phase rule for ``clk_reg_phase``
+is given in the Interface specification, section Clocks.
+
+The two clocks are synchronous, and every path between them is timed as a
+single-cycle path of ``clk``. The design has no asynchronous clock, no
+multicycle path and no false path. The record counters count on ``clk`` and
+are read by the register block as a synchronous transfer, because a
+one-cycle record strobe on ``clk`` can fall between two ``clk_reg`` edges.
+
+Both resets are synchronous and active low. The reset pipeline carries
+``rst_n`` to the slices. The top's own logic stays in reset until events that the slices sent before their reset have reached
+the top and been dropped. ``s_axi_aresetn`` resets the register block alone.
+The register block is never reset by ``rst_n``, so AXI4-Lite transfers that
+it has accepted complete across a core reset. After a core reset the state
+fill of each slice writes zero to all 256 entries of every bank and to every
+wheel slot in 256 cycles, and ``desc_ready`` stays low until the fill of all
+four slices has ended. The minimum reset lengths and what each reset clears
+are given in the Interface specification, section Resets.
+
+Floorplan
+---------
+
+The block is a strip of about 5:1 that sits between the receive parser to
+the south and the transmit engine to the north. The four slices stand in a
+row, two on each side of a central spine, with each pair mirrored about it.
+East-west corridors above and below the slice row carry the top's buses and
+clock trunk. Coordinates are in um from the die's south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x (um)
+     - y (um)
+     - Contents
+   * - Die
+     - 0 to 562
+     - 0 to 113
+     -
+   * - South corridor
+     - 0 to 562
+     - 0 to 10.5
+     - Descriptor links, clock trunk, outer stations
+   * - Slice row
+     - 2 to 560
+     - 10.5 to 102.5
+     -
+   * - North corridor
+     - 0 to 562
+     - 102.5 to 113
+     - Event links, outer stations
+   * - ``u_slice0``
+     - 2 to 126
+     - Slice row
+     -
+   * - ``u_slice1``
+     - 136 to 260
+     - Slice row
+     -
+   * - Spine
+     - 260 to 302
+     - 0 to 113
+     - Dispatcher, arbiter, register block, counters, tick generator, clock wrapper, spine stations
+   * - ``u_slice2``
+     - 302 to 426
+     - Slice row
+     -
+   * - ``u_slice3``
+     - 436 to 560
+     - Slice row
+     -
+
+The channels between the inner and the outer slices are 10 um wide and hold
+no cells. The top routes only on M7 over a slice, and M7 is vertical, so
+every east-west wire of the top runs in a corridor on M2 to M6.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+   * - ``desc_valid``, ``desc_data``, ``desc_ready``
+     - South, within the spine's span
+   * - ``clk``, ``clk_reg_phase``
+     - South, at the middle
+   * - ``rec_valid``, ``rec_data``, ``rec_ready``
+     - North, within the spine's span
+   * - ``s_axi_*``, ``rst_n``, ``s_axi_aresetn``
+     - West
+   * - ``scan_en``, ``scan_in`` and ``scan_out`` of chains 0 to 7 and 16
+     - West
+   * - ``scan_in`` and ``scan_out`` of chains 8 to 15
+     - East
+
+Slice arrangement
+~~~~~~~~~~~~~~~~~
+
+The slice is drawn for the west side, with the spine to the east. Banks 0
+and 1 stand in a column against the west edge of the core with their pins
+facing east (MY), and banks 2 and 3 in a column against the east edge with
+their pins facing west (R0). In each column one bank stands against the
+south edge of the core and the other against the north edge. The wheel
+stands against the north edge between the columns, clear of the event link
+pins. The pipelines, queues,
+armed map and scanner fill the middle, and each bank's read data register
+sits at its macro's pins.
+
+The slice pins lie on the north edge (event link) and the south edge
+(descriptor link, credits, configuration, tick, scan, reset), between 20 and
+60 um from the spine-facing end. The clock pin is at the middle of the south
+edge, which mirroring maps onto itself, so one slice clock tree serves both
+orientations.
+
+Sizes and margins
+-----------------
+
+The slice outline is sized from the planned 26,000 cells at about 0.16 um2 a
+cell, scan flip-flops included, at 54% of the row area. The row area is the
+core less the macros and their 1 um halos. Each macro stands against one or
+two core edges, so a halo is counted only on the sides that face rows. The
+core margin is 0.5 um on every side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Arithmetic
+     - Result
+   * - Standard cells
+     - 26,000 x 0.16 um2
+     - 4,160 um2
+   * - Row area needed at 54%
+     - 4,160 / 0.54
+     - 7,704 um2
+   * - Bank macros
+     - 4 x 16.72 x 42
+     - 2,808.96 um2
+   * - Wheel macro
+     - 8.36 x 42
+     - 351.12 um2
+   * - Bank halos (two sides each)
+     - 4 x (17.72 x 43 - 16.72 x 42)
+     - 238.88 um2
+   * - Wheel halo (three sides)
+     - 10.36 x 43 - 8.36 x 42
+     - 94.36 um2
+   * - Core of a 124 x 92 um slice
+     - 123 x 91
+     - 11,193 um2
+   * - Row area
+     - 11,193 - 2,808.96 - 351.12 - 238.88 - 94.36
+     - 7,699.68 um2
+   * - Utilization
+     - 4,160 / 7,699.68
+     - 54.0%
+   * - Height of a bank column
+     - 42 + 42 + 2 halos, against a 91 um core
+     - 86 um, 5 um of rows between the banks
+
+The 1 um halo is set in the floorplan. The flow's default macro halo would not
+let two banks stack in the slice.
+
+The spine holds the top's own 14,000 cells at the same utilization, with room
+for the bus fan-out, the clock delay cells and the boundary hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Arithmetic
+     - Result
+   * - Top's own cells
+     - 14,000 x 0.16 um2
+     - 2,240 um2
+   * - Area needed at 54%
+     - 2,240 / 0.54
+     - 4,148 um2
+   * - Width needed over the die height
+     - 4,148 / 113
+     - 36.7 um
+   * - Spine width chosen
+     -
+     - 42 um
+   * - Spine utilization before growth
+     - 2,240 / (42 x 113)
+     - 47.2%
+   * - After 24% growth from scan netlist to routing
+     - 47.2% x 1.24
+     - 58.5%
+
+The die follows from the slices, the spine and the corridors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Arithmetic
+     - Result
+   * - Die width
+     - 2 + 4 x 124 + 2 x 10 + 42 + 2
+     - 562 um
+   * - Die height
+     - 10.5 + 92 + 10.5
+     - 113 um
+   * - Aspect ratio
+     - 562 / 113
+     - 4.97
+   * - Horizontal tracks in a corridor (M4 and M6)
+     - 10.5 / 0.048 + 10.5 / 0.064
+     - 218 + 164 = 382
+   * - South corridor wires past an inner slice
+     - 53 descriptor + 4 credit + 1 open + 1 tick + 36 configuration + 1 reset + 1 scan enable + 8 scan returns
+     - 105, 27% of the tracks
+   * - North corridor wires past an inner slice
+     - 1 valid + 62 data + 1 credit
+     - 64, 17% of the tracks
+   * - Plain channel between slices (limit 12 um)
+     -
+     - 10 um
+
+The slices route on M1 to M6. The top routes signals up to M7 and uses M8
+and M9 for its supply mesh.
+
+Clock tree
+----------
+
+The top's tree runs from the clock pin along the south corridor to the four
+slice clock pins and into the spine. It delays the inner slices' clock pins
+to match the outer ones. The delay is set from each slice's insertion delay
+in its timing view, so that the flip-flops of all four slices are clocked
+together. ``clk_reg`` has its own tree from the buffer after the divider to
+the register block and chain 16.
+
+In a slice, the tree builder would put the SRAM clock pins on a separate
+macro tree. The slice flow disconnects them before the tree is built and
+hangs them on the register tree afterwards, level with the bank flip-flops
+within 20 ps. The read path of a bank needs no useful skew, and an SRAM
+clocked late would add to the macro's hold requirement of 50 ps at every
+macro input. Hold repair pads the macro inputs instead. The clock buffers
+are LVT and the clock nets run on M5 and M6, because an RVT tree does not
+meet the insertion delay below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - Top tree, clock pin to the farthest slice clock pin
+     - 200 ps
+   * - Slice tree, clock pin to any flip-flop or SRAM clock pin
+     - 270 ps
+   * - Insertion delay on ``clk``, to every flip-flop and SRAM clock pin
+     - 595 ps
+   * - Insertion delay on ``clk_reg``
+     - 714 ps
+   * - Skew in each clock domain, measured flat
+     - 100 ps
+   * - SRAM clock pin against the bank flip-flops
+     - 20 ps
+   * - Hold buffers
+     - under 10% of cell area
+
+The two tree budgets add to 470 ps. That leaves 125 ps to the ``clk``
+insertion limit, of which the 5% late derate takes about 24 ps. The
+clock tree runs report the insertion delay for each slice instance and each
+macro class at the SS and FF corners.
+
+Timing budgets
+--------------
+
+The port budgets of the top are fixed limits. Each budget is the share of the cycle that the outside uses, counted from the mean clock
+arrival at the block's port registers, as the sign-off measures it. Minimum
+delays are 0. Every port is driven by a ``BUFx4_ASAP7_75t_R`` and loads
+10 fF. The block's share is the period less the budget and the setup
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input and output budget
+     - Block's share
+   * - Descriptor
+     - ``desc_*``
+     - ``clk``
+     - 360 ps
+     - 503.9 ps
+   * - Record
+     - ``rec_*``
+     - ``clk``
+     - 400 ps
+     - 463.9 ps
+   * - AXI4-Lite
+     - ``s_axi_*``
+     - ``clk_reg``
+     - 800 ps
+     - 952.8 ps
+   * - Others (``clk_reg_phase``, ``rst_n``, scan)
+     - 
+     - Own clock
+     - Half the period
+     - Half the period less 25 ps
+
+The slice has port budgets of its own, 450 ps in and out against the mean
+clock arrival at its port registers. They are set in the slice's constraints
+and will be rebudgeted from flat timing. Every path across the slice
+boundary runs from a register on one side to a register on the other, with
+only wire and buffers between them.
+
+Hold from the spine stations into the inner slices is close to zero at the
+FF corner, because the inner slices are clocked late to match the outer
+ones. Hold repair covers it. Flat timing reads hold inside a slice a few
+picoseconds worse than the slice's own run does, so the slice flow must keep
+a hold margin for that.
+
+Power
+-----
+
+The slice grid has M1 rails, M5 and M6 straps, and straps that cross the
+macros' M4 supply pins. Its supply pins are its M6 straps. The top has its
+mesh on M8 and M9, with M7 vias down to the slices' M6 straps and to the
+spine's rails. The top's supply pins are its M9 straps, which the chip's grid
+feeds over their whole length.
+
+The static IR drop limit of 3% per rail is split between the levels, because
+their drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - IR drop limit
+   * - ``ack_slice``
+     - 1%
+   * - ``ack_coalescer`` (top grid only)
+     - 2%
+   * - Total per rail
+     - 3%
+
+The analysis takes 5 mW for each ``fakeram_256x64`` and 3 mW for each
+``fakeram7_256x32``, which is 23 mW of macro power per slice and 92 mW for the
+block.
+
+Scan
+----
+
+Every flip-flop except the ``clk_reg`` divider is scanned, and every reset is
+synchronous. A slice has eight chains. The top has 17:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Route
+   * - 0 to 7
+     - ``clk``
+     - From the west edge through ``u_slice0`` and ``u_slice1``
+   * - 8 to 15
+     - ``clk``
+     - From the east edge through ``u_slice3`` and ``u_slice2``
+   * - 16
+     - ``clk_reg``
+     - The register domain, from and to the west edge
+
+The spine's flip-flops on ``clk`` are spread over chains 0 to 15. No chain
+crosses between ``clk`` and ``clk_reg``. Clock gates take ``scan_en`` on
+their test enable.
+
+Queue depth
+-----------
+
+``QUEUE_DEPTH`` sets the depth of every ingress queue and of the event queue
+in a slice. It is planned at 16 and may be set from 8 to 24 after trial
+synthesis. It is the parameter that moves the block's size most, and it
+changes only how many descriptors and records the block absorbs in a burst
+before it lowers ``desc_ready``. It does not change throughput. The credit
+loop of an outer slice is eight cycles (four register stages each way
+between the dispatcher and the ingress queue). One bank at its full rate
+takes four descriptors in that time, so any depth from 8 up keeps a bank
+busy.
+
+Corners and modes
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Corners
+   * - Setup
+     - SS (0.63 V, 100 C)
+   * - Hold
+     - SS and FF
+   * - Power and IR drop
+     - TT
+
+The clock uncertainty is 25 ps for setup and 10 ps for hold, and the on-chip
+variation derate is 5%, early and late, on cells and nets. The modes are
+``func`` and ``shift``. The flip-flops are RVT. LVT and SLVT cells serve
+timing repair, with SLVT at most 35% of the cells.
