@@ -1,0 +1,47 @@
+include = "signoff/ack_slice.limits.toml"
+design = "designs/ack_slice.json"
+
+[files]
+synth = "build/ack_slice/1_synth.v"
+def = "build/ack_slice/6_final.def"
+gds = "build/ack_slice/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ack_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ack_slice_shift.sdc"]
+
+# Slice port budgets, against the mean clock arrival at the port registers
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
