@@ -271,13 +271,15 @@ A descriptor updates its flow as follows. PSN arithmetic is modulo 2^24, and
 4. Behind sequence (``d >= 2^23``): a duplicate. An ACK is sent with ``psn``
    = ``expected - 1`` and ``dup`` set.
 5. ECN, for every descriptor whatever its sequence: if ``ecn`` is set,
-   ``marks`` is incremented (saturating). If ``marks`` then reaches
+   ``marks`` is incremented (saturating). If ``marks`` is then at least
    ``CNP_THRESHOLD``, ``cnp`` is set in the record and ``marks`` is cleared.
+   A threshold lowered below the count therefore sends the CNP at the next
+   marked descriptor.
 
 An ACK or a NAK reports ``bytes`` = ``unacked`` including this descriptor's
 bytes, then clears ``unacked`` and disarms the flow. A record with only
 ``cnp`` set has ``psn`` = the descriptor's ``psn`` and ``bytes`` =
-``unacked``, which it does not clear. ``due`` is set in a record when the
+``unacked`` after this descriptor's update, which it does not clear. ``due`` is set in a record when the
 flow was due at the update, whatever else caused the ACK. A descriptor sends
 at most one record.
 
@@ -411,7 +413,8 @@ link, and are cleared by a core reset only.
 
 The responses are OKAY (``2'b00``) for a legal access, SLVERR (``2'b10``) for
 a write to a read-only register or an access whose address bits 1:0 are not
-zero, and DECERR (``2'b11``) for an address with no register. An access with
+zero, and DECERR (``2'b11``) for an address with no register. DECERR wins where
+both apply (a misaligned address with no register, such as 0x15). An access with
 an error response changes nothing, and its read data is zero.
 
 The block raises ``s_axi_awready`` and ``s_axi_wready`` together, and only
