@@ -1,0 +1,38 @@
+# Ieperlee-ACK build
+
+.DEFAULT_GOAL := place
+
+include tools/tools.mk
+include flow/flow.mk
+include flow/ack_coalescer.mk
+-include model/model.mk
+
+SIGNOFF_JOBS ?= 4
+LEVELS := ack_slice ack_coalescer
+
+# Placed databases and pictures of both levels
+.PHONY: place
+place: place-ack_slice place-ack_coalescer picture-ack_slice picture-ack_coalescer
+
+# Function checks of the sign-off on RTL and testbench
+.PHONY: function-%
+function-%:
+	signoff run signoff/$*.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/$*.function
+
+# Constraint and tap checks of the sign-off on the placed layout
+.PHONY: early-%
+early-%: build/%/3_1_gplace.odb
+	signoff run signoff/$*.toml --early build/$*/3_1_gplace.def -j $(SIGNOFF_JOBS)
+
+# Continuous integration
+.PHONY: ci
+ci:
+	@echo "ci: function checks"
+	$(MAKE) function-ack_slice function-ack_coalescer
+	@echo "ci: slice and top through global placement, with equivalence"
+	$(MAKE) ci-ack_slice ci-ack_coalescer
+	@echo "ci: early sign-off of both levels"
+	$(MAKE) early-ack_slice early-ack_coalescer
+	@echo "ci: floorplan and scan targets"
+	$(MAKE) check-floorplan-ack_slice check-floorplan-ack_coalescer test-check-floorplan
+	@echo "ci: all checks passed"

@@ -1,0 +1,52 @@
+# ack_coalescer scan shift mode
+
+source /opt/signoff/sdc.tcl
+
+# Clocks
+set clk_period 10000
+create_clock -name clk -period $clk_period [get_ports clk]
+
+# clk_reg is defined on the buffer after the divider flip-flop, because the
+# clock tree builder stops on a generated clock at a register output.
+create_generated_clock -name clk_reg -source [get_ports clk] -divide_by 2 \
+    [get_pins u_clk_div.u_buf/Y]
+set clk_reg_period [expr {2 * $clk_period}]
+
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# Hold the scan enable high while the chains shift.
+set_case_analysis 1 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+
+# Port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Port groups
+set clk_in [get_ports {desc_valid desc_data[*] rec_ready rst_n clk_reg_phase scan_en
+    scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+    scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set clk_out [get_ports {desc_ready rec_valid rec_data[*] scan_out[0] scan_out[1] scan_out[2]
+    scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]
+    scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set reg_in [get_ports {s_axi_aresetn s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*]
+    s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready scan_in[16]}]
+set reg_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready
+    s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*] scan_out[16]}]
+
+# Every port at half the period of its clock
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max [expr {$clk_period / 2}] $clk_in
+set_input_delay {*}$outside -min 0 $clk_in
+set_output_delay {*}$outside -max [expr {$clk_period / 2}] $clk_out
+set_output_delay {*}$outside -min 0 $clk_out
+
+set outside [at_mean_arrival clk_reg]
+set_input_delay {*}$outside -max [expr {$clk_reg_period / 2}] $reg_in
+set_input_delay {*}$outside -min 0 $reg_in
+set_output_delay {*}$outside -max [expr {$clk_reg_period / 2}] $reg_out
+set_output_delay {*}$outside -min 0 $reg_out

@@ -1,0 +1,58 @@
+# ack_slice functional mode
+
+# Core clock
+create_clock -name clk -period 888.9 [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# Scan held off
+# Hold scan_en low in functional mode so that only the functional D paths are timed.
+set_case_analysis 0 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM macros have a typical view only, so their delays take 10% each way
+set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+# Port environment
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Port budgets, against the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Descriptor link
+set desc_in [get_ports {desc_valid desc_data[*]}]
+set desc_out [get_ports {desc_credit[*] desc_open}]
+set_input_delay {*}$outside -max 450 $desc_in
+set_input_delay {*}$outside -min 0 $desc_in
+set_output_delay {*}$outside -max 450 $desc_out
+set_output_delay {*}$outside -min 0 $desc_out
+
+# Event link
+set evt_in [get_ports evt_credit]
+set evt_out [get_ports {evt_valid evt_data[*]}]
+set_input_delay {*}$outside -max 450 $evt_in
+set_input_delay {*}$outside -min 0 $evt_in
+set_output_delay {*}$outside -max 450 $evt_out
+set_output_delay {*}$outside -min 0 $evt_out
+
+# Configuration, tick and reset
+set control_in [get_ports {cfg_ack_delay[*] cfg_cnp_threshold[*] cfg_byte_threshold[*] tick rst_n}]
+set_input_delay {*}$outside -max 450 $control_in
+set_input_delay {*}$outside -min 0 $control_in
+
+# Scan
+set scan_ins [get_ports {scan_en scan_in[*]}]
+set scan_outs [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max 450 $scan_ins
+set_input_delay {*}$outside -min 0 $scan_ins
+set_output_delay {*}$outside -max 450 $scan_outs
+set_output_delay {*}$outside -min 0 $scan_outs

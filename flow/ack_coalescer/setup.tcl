@@ -1,0 +1,58 @@
+# ack_coalescer settings
+
+# Floorplan, in um. The slice outline comes from its LEF, and the die follows
+# from four slices, two channels, the spine and the edge margins.
+set edge_margin 2.0
+set channel_width 10.0
+set spine_width 42.0
+set corridor_height 10.5
+set core_margin 0.54
+set slice_orients {R0 R0 MY MY}
+set macro_halo {1.0 0.54}
+
+# Taps; row pieces narrower than this, in the channels and at the die edges, are dropped
+set tap_distance 25
+set row_min_width 12.0
+
+# Corridor stations of the outer slices, by slice index, corridor and instance name
+set corridor_stations {
+    0 south {u_desc_corr0.* u_cfg_corr0.* u_desc_credit_corr0.* u_rst_corr0.*}
+    0 north {u_evt_corr0.* u_evt_credit_corr0.*}
+    3 south {u_desc_corr3.* u_cfg_corr3.* u_desc_credit_corr3.* u_rst_corr3.*}
+    3 north {u_evt_corr3.* u_evt_credit_corr3.*}
+}
+
+# Pins by edge and stretch: the spine's span, or the south or north corridor
+set pin_sides {
+    bottom spine {desc_valid desc_data[*] desc_ready}
+    top spine {rec_valid rec_data[*] rec_ready}
+    left south {rst_n s_axi_aresetn s_axi_aw* s_axi_w* s_axi_b* scan_en scan_in[0] scan_in[1]
+        scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[16] scan_out[0]
+        scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
+        scan_out[16]}
+    left north {s_axi_arvalid s_axi_arready s_axi_araddr[*] s_axi_r*}
+    right south {scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]
+        scan_in[14] scan_in[15] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12]
+        scan_out[13] scan_out[14] scan_out[15]}
+}
+set middle_pins {clk clk_reg_phase}
+set pin_hor_layers {M4 M6}
+set pin_ver_layer M5
+
+# Routing layers
+set min_route_layer M2
+set max_route_layer M7
+set supply_pin_layer M9
+
+# Power grid: rails, then width and pitch of the straps
+set rail_width 0.018
+set m7_straps {0.544 10.8}
+set m8_straps {1.6 21.6}
+set m9_straps {1.6 21.6}
+
+# Scan: the clk_reg divider stays out, chain 16 takes the register domain
+set scan_exclude {u_clk_div.*}
+set reg_chain 16
+
+# Placement
+set place_density 0.62

@@ -1,0 +1,39 @@
+# ack_slice settings
+
+# Floorplan
+# At QUEUE_DEPTH 22 the 25,917 cells take 5,182 um2 with scan flops and taps, so the rows need 9,596 um2
+# at 54%. A height of 100 um keeps the die near 5:1, and rows beside the macros and halos then need 134 um.
+set die_width 134.0
+set die_height 100.0
+# The core margin is 0.5 um rounded up to whole rows and sites
+set core_margin 0.54
+set macro_halo 1.0
+set wheel_x 45.8
+
+# Pins sit between 20 and 60 um from the east end; clk at the middle of the south edge
+set pin_near 20.0
+set pin_far 60.0
+set pin_layer M5
+
+# Routing layers, which scripts/check_floorplan.tcl holds to the limits
+set min_route_layer M2
+set max_route_layer M6
+set supply_pin_layer M6
+
+# Taps
+set tap_distance 25
+set row_min_width 14
+
+# Power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m5_offset 1.2
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m6_offset 1.6
+
+# Placement
+set place_density 0.62

@@ -1,0 +1,15 @@
+# Layout picture from a DEF
+
+source flow/lib/common.tcl
+
+# Read the views and the layout
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(DEF)
+
+# Draw cells and macros without the supply nets, which would hide them
+save_image -width 2400 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Misc/Regions false} $::env(IMAGE)
+puts "picture: wrote $::env(IMAGE)"
