@@ -3,7 +3,7 @@
 package ack_pkg;
 
   // sizes
-  localparam int QUEUE_DEPTH = 16;
+  localparam int QUEUE_DEPTH = 22;
   localparam int EVT_DEPTH = 8;
   localparam int FORCE_WAIT = 2048;
 
