@@ -16,3 +16,8 @@ PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
 # Simulation: compiles and runs a file list at once, in four states
 SIM_RUN = poppy sim
+
+# Simulation of a file list in four states, design assertions off unless the
+# sixth argument is set: $(call simulate,FILE_LIST,TOP,SEED,INCLUDE_DIRS,DEFINES,ASSERTIONS)
+simulate = $(SIM_RUN) -f $(1) --top $(2) --seed $(3) --timescale 1ns/1ps --threads $(THREADS) \
+  $(addprefix +incdir+,$(4)) $(addprefix +define+,$(5)) $(if $(6),,--no-assert)
