@@ -12,11 +12,14 @@ set check_scan [setting FLOORPLAN_SCAN 0]
 # Targets of the design specification, by level. Pin spans are in um along the
 # edge; "spine" is the gap between the inner slices, "south" and "north" the
 # corridors, "spine_end" 20 to 60 um from the spine-facing end.
+# The slice is held to 54% within 3 points, which covers the buffers that
+# placement adds after the floorplan. The spine keeps the plan's 42 um width
+# for fewer cells than planned, so it is held to a wider band.
 set targets {
   ack_coalescer {
     macros {ack_slice}
     orients {R0 R0 MY MY}
-    utilization {spine 54.0 7.0}
+    utilization {spine 54.0 10.0}
     channels {2 10.0 12.0}
     pins {
       bottom spine {desc_valid desc_data[*] desc_ready}
@@ -34,7 +37,7 @@ set targets {
   ack_slice {
     macros {fakeram_256x64 fakeram7_256x32}
     orients {}
-    utilization {core 54.0 7.0}
+    utilization {core 54.0 3.0}
     channels {0 0 0}
     pins {
       top spine_end {evt_*}

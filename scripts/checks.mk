@@ -1,0 +1,169 @@
+# Project checks beyond sign-off
+# Include after tools/tools.mk, flow/flow.mk and flow/ack_coalescer.mk.
+
+# Stages read, by level. The checks read the flow's databases and never rebuild them.
+SLICE_STAGE ?= 3_place
+TOP_STAGE ?= 3_place
+CHECKS_DIR := $(BUILD_ROOT)/checks
+CHECK_VIEWS := $(CHECKS_DIR)/slice_$(SLICE_STAGE).top_$(TOP_STAGE)
+SRAM_LIBS := $(ack_slice_MACRO_LIBS)
+SRAM_MODELS := tb/models/fakeram_256x64.v tb/models/fakeram7_256x32.v
+CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) LIBS="$(LIBS)" MACRO_LIBS="$(SRAM_LIBS)" \
+  CHECK_VIEWS=$(CHECK_VIEWS)
+
+# Run a command with its output on the screen and in a log, and its exit code in LOG.rc:
+# $(call checked,LOG,COMMAND)
+checked = mkdir -p $(dir $(1)) && { { $(2); } 2>&1; echo $$? > $(1).rc; } | grep -v '^read ' | tee $(1); \
+  test "$$(cat $(1).rc)" = 0
+
+.PHONY: check-views check-flat check-clocks check-targets check-scan check-reset test-checks checks
+
+# Netlist and parasitics of each level's stage
+check-views:
+	@for level in ack_slice ack_coalescer; do \
+	  stage=$$(if [ $$level = ack_slice ]; then echo $(SLICE_STAGE); else echo $(TOP_STAGE); fi); \
+	  macro_libs=$$(if [ $$level = ack_slice ]; then echo "$(SRAM_LIBS)"; fi); \
+	  echo "checks: writing $$level netlist and parasitics from $(BUILD_ROOT)/$$level/$$stage.odb"; \
+	  $(call checked,$(CHECK_VIEWS)/logs/export_$$level.log,env $(CHECK_ENV) LEVEL=$$level MACRO_LIBS="$$macro_libs" \
+	    CHECK_DB=$(BUILD_ROOT)/$$level/$$stage.odb $(PNR_RUN) scripts/export_level.tcl) || exit 1; \
+	done
+
+# Flat sessions, one per mode and corner, then one table: $(call flat_sessions,REPORT,SESSIONS).
+# FLAT_SPEF_DIR=build/signoff on the command line times with the sign-off's parasitics in place
+# of the levels' own.
+FLAT_SESSIONS := func_SS shift_SS func_FF shift_FF
+define flat_sessions
+	@status=0; rm -f $(CHECK_VIEWS)/$(1)_*.rows; \
+	for session in $(2); do \
+	  echo "checks: flat $(1), mode $${session%_*}, corner $${session#*_}"; \
+	  $(call checked,$(CHECK_VIEWS)/logs/$(1)_$$session.log,env $(CHECK_ENV) FLAT_REPORT=$(1) \
+	    FLAT_MODE=$${session%_*} FLAT_CORNER=$${session#*_} FLAT_RESULTS=$(CHECK_VIEWS)/$(1)_$$session.rows \
+	    $(PNR_RUN) scripts/flat_timing.tcl) || status=1; \
+	  test -s $(CHECK_VIEWS)/$(1)_$$session.rows || { echo "checks: session $$session gave no rows"; status=1; }; \
+	done; \
+	echo "checks: flat $(1) of slice $(SLICE_STAGE) and top $(TOP_STAGE)"; \
+	for session in $(2); do cat $(CHECK_VIEWS)/$(1)_$$session.rows 2>/dev/null; done | awk -F'|' '{ printf "%-26s %-6s %-6s %-32s %-8s %s\n", $$1, $$2, $$3, $$4, $$5, $$6 }'; \
+	if [ $$status != 0 ]; then echo "checks: flat $(1) FAILED"; else echo "checks: flat $(1) passed"; fi; \
+	exit $$status
+endef
+
+# Flat setup at SS, hold at SS and FF, in both modes
+check-flat: check-views
+	$(call flat_sessions,timing,$(FLAT_SESSIONS))
+
+# Insertion delay by slice and macro class and skew at SS and FF, clock-pin slew at every corner
+CLOCK_SESSIONS := $(FLAT_SESSIONS) func_TT shift_TT
+check-clocks: check-views
+	$(call flat_sessions,clocks,$(CLOCK_SESSIONS))
+
+# SLVT share, hold cells, slice utilization and channel widths
+check-targets: check-views
+	@$(call checked,$(CHECK_VIEWS)/logs/floorplan_ack_slice.log,env $(ack_slice_ENV) FLOORPLAN_LEVEL=ack_slice \
+	  FLOORPLAN_DEF=$(BUILD_ROOT)/ack_slice/$(SLICE_STAGE).def $(CHECK_RUN) scripts/check_floorplan.tcl) || true
+	@$(call checked,$(CHECK_VIEWS)/logs/floorplan_ack_coalescer.log,env $(ack_coalescer_ENV) \
+	  FLOORPLAN_LEVEL=ack_coalescer FLOORPLAN_DEF=$(BUILD_ROOT)/ack_coalescer/$(TOP_STAGE).def \
+	  $(CHECK_RUN) scripts/check_floorplan.tcl) || true
+	@echo "checks: design targets of slice $(SLICE_STAGE) and top $(TOP_STAGE)"
+	@$(call checked,$(CHECK_VIEWS)/logs/design_targets.log,env $(CHECK_ENV) TARGET_RESULTS=$(CHECK_VIEWS)/targets.rows \
+	  SLICE_FLOORPLAN_LOG=$(CHECK_VIEWS)/logs/floorplan_ack_slice.log \
+	  TOP_FLOORPLAN_LOG=$(CHECK_VIEWS)/logs/floorplan_ack_coalescer.log $(PNR_RUN) scripts/design_targets.tcl)
+
+# Cell models for simulation, from the kit's Liberty; the clock gate's are written by hand
+CELL_MODELS := $(CHECKS_DIR)/cells/kit_cells.v scripts/scan_shift/clock_gate_cells.v
+$(CHECKS_DIR)/cells/kit_cells.v: scripts/checks.mk
+	@mkdir -p $(@D)
+	@echo "checks: writing cell models from $(words $(LIBS)) Liberty files"
+	@yosys -q -p "$(foreach lib,$(LIBS),read_liberty -ignore_miss_func -ignore_redef $(lib);) write_verilog -noattr $@"
+
+# Scan shift through every chain of the slice, then of the top over four slices
+SCAN_DIR := $(CHECK_VIEWS)/scan
+check-scan: check-views $(CHECKS_DIR)/cells/kit_cells.v
+	@mkdir -p $(SCAN_DIR)/ack_slice $(SCAN_DIR)/ack_coalescer
+	@echo "checks: tracing the scan chains"
+	@python3 scripts/scan_shift/chains.py --top ack_slice --out $(SCAN_DIR)/ack_slice/chains.svh \
+	  $(CHECK_VIEWS)/ack_slice.v > $(SCAN_DIR)/ack_slice/chains.txt; \
+	  status=$$?; cat $(SCAN_DIR)/ack_slice/chains.txt; exit $$status
+	@python3 scripts/scan_shift/chains.py --top ack_coalescer --reg-chains 16 --out $(SCAN_DIR)/ack_coalescer/chains.svh \
+	  $(CHECK_VIEWS)/ack_coalescer.v $(CHECK_VIEWS)/ack_slice.v > $(SCAN_DIR)/ack_coalescer/chains.txt; \
+	  status=$$?; cat $(SCAN_DIR)/ack_coalescer/chains.txt; exit $$status
+	@printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(CHECK_VIEWS)/ack_slice.v scripts/scan_shift/scan_tb.sv \
+	  > $(SCAN_DIR)/ack_slice/files.f
+	@printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(CHECK_VIEWS)/ack_slice.v $(CHECK_VIEWS)/ack_coalescer.v \
+	  scripts/scan_shift/scan_tb.sv > $(SCAN_DIR)/ack_coalescer/files.f
+	@echo "checks: scan shift of ack_slice"
+	@$(call checked,$(SCAN_DIR)/ack_slice/sim.log,$(call simulate,$(SCAN_DIR)/ack_slice/files.f,scan_tb,1,$(SCAN_DIR)/ack_slice))
+	@echo "checks: scan shift of ack_coalescer"
+	@$(call checked,$(SCAN_DIR)/ack_coalescer/sim.log,$(call simulate,$(SCAN_DIR)/ack_coalescer/files.f,scan_tb,1,$(SCAN_DIR)/ack_coalescer,SCAN_TOP))
+
+# Four-state reset of the top from an unknown state, on its RTL and on its
+# synthesized netlist over the slice RTL. The design's own assertions are off:
+# from an unknown start they fire before the reset pipeline has filled.
+RESET_DIR := $(CHECKS_DIR)/reset
+RESET_NETLIST ?= $(BUILD_ROOT)/ack_coalescer/1_synth.v
+RESET_SEED ?= 1
+FULL_RTL := $(ack_slice_RTL) $(filter-out $(ack_slice_RTL),$(ack_coalescer_RTL))
+check-reset: $(CHECKS_DIR)/cells/kit_cells.v
+	@mkdir -p $(RESET_DIR)
+	@test -r $(RESET_NETLIST) || { echo "checks: cannot read $(RESET_NETLIST)"; exit 1; }
+	@printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(FULL_RTL) scripts/reset_xcheck/reset_tb.sv > $(RESET_DIR)/rtl.f
+	@printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(ack_slice_RTL) $(RESET_NETLIST) scripts/reset_xcheck/reset_tb.sv \
+	  > $(RESET_DIR)/netlist.f
+	@echo "checks: four-state reset of the RTL"
+	@$(call checked,$(RESET_DIR)/rtl.log,$(call simulate,$(RESET_DIR)/rtl.f,reset_tb,$(RESET_SEED)))
+	@echo "checks: four-state reset of $(RESET_NETLIST) over the slice RTL"
+	@$(call checked,$(RESET_DIR)/netlist.log,$(call simulate,$(RESET_DIR)/netlist.f,reset_tb,$(RESET_SEED)))
+
+checks: check-flat check-clocks check-targets check-scan check-reset
+
+# Each check on a bad input, which it must fail
+TEST_DIR := $(CHECKS_DIR)/tests
+test-checks: check-views $(CHECKS_DIR)/cells/kit_cells.v
+	@rm -rf $(TEST_DIR) && mkdir -p $(TEST_DIR)
+	@echo "test-checks: flat timing against a 400 ps clock"
+	@sed 's/^set clk_period 888.9$$/set clk_period 400/' constraints/ack_coalescer_func.sdc > $(TEST_DIR)/fast_clock.sdc
+	@grep -q '^set clk_period 400$$' $(TEST_DIR)/fast_clock.sdc
+	@$(call expect_failure,flat_timing,$(TEST_DIR)/flat.log,^setup_wns_ps .* FAIL$$,env $(CHECK_ENV) FLAT_REPORT=timing \
+	  FLAT_MODE=func FLAT_CORNER=SS FLAT_SDC=$(TEST_DIR)/fast_clock.sdc FLAT_RESULTS=$(TEST_DIR)/flat.rows \
+	  $(PNR_RUN) scripts/flat_timing.tcl)
+	@echo "test-checks: flat timing without parasitics"
+	@mkdir -p $(TEST_DIR)/no_parasitics
+	@$(call expect_failure,flat_timing,$(TEST_DIR)/flat_spef.log,cannot read .*parasitics,env $(CHECK_ENV) \
+	  FLAT_REPORT=timing FLAT_MODE=func FLAT_CORNER=SS FLAT_SPEF_DIR=$(TEST_DIR)/no_parasitics \
+	  FLAT_RESULTS=$(TEST_DIR)/flat_spef.rows $(PNR_RUN) scripts/flat_timing.tcl)
+	@echo "test-checks: clock table against a 5 ps clock-path slew limit"
+	@{ cat constraints/ack_coalescer_func.sdc; echo 'set_max_transition -clock_path 5 [all_clocks]'; } \
+	  > $(TEST_DIR)/clock_slew.sdc
+	@$(call expect_failure,flat_timing,$(TEST_DIR)/clocks.log,^clock_pin_slew_ps .* FAIL$$,env $(CHECK_ENV) \
+	  FLAT_REPORT=clocks FLAT_MODE=func FLAT_CORNER=TT FLAT_SDC=$(TEST_DIR)/clock_slew.sdc \
+	  FLAT_RESULTS=$(TEST_DIR)/clocks.rows $(PNR_RUN) scripts/flat_timing.tcl)
+	@echo "test-checks: design targets with every RVT slice cell swapped to SLVT"
+	@mkdir -p $(TEST_DIR)/slvt
+	@sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(CHECK_VIEWS)/ack_slice.v > $(TEST_DIR)/slvt/ack_slice.v
+	@cp $(CHECK_VIEWS)/ack_coalescer.v $(TEST_DIR)/slvt/
+	@$(call expect_failure,design_targets,$(TEST_DIR)/targets.log,^slvt_pct_flat .* FAIL$$,env $(CHECK_ENV) \
+	  CHECK_VIEWS=$(TEST_DIR)/slvt TARGET_RESULTS=$(TEST_DIR)/targets.rows \
+	  SLICE_FLOORPLAN_LOG=$(CHECK_VIEWS)/logs/floorplan_ack_slice.log \
+	  TOP_FLOORPLAN_LOG=$(CHECK_VIEWS)/logs/floorplan_ack_coalescer.log $(PNR_RUN) scripts/design_targets.tcl)
+	@echo "test-checks: scan shift with one slice flip-flop's scan enable tied low"
+	@mkdir -p $(TEST_DIR)/scan
+	@awk '!done && /^ SDFH/ { flop = 1 } flop && !done && sub(/\.SE\([^)]*\)/, ".SE(1'"'"'b0)") { done = 1 } { print }' \
+	  $(CHECK_VIEWS)/ack_slice.v > $(TEST_DIR)/scan/ack_slice.v
+	@grep -q "SE(1'b0)" $(TEST_DIR)/scan/ack_slice.v
+	@cp $(SCAN_DIR)/ack_slice/chains.svh $(TEST_DIR)/scan/
+	@printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(TEST_DIR)/scan/ack_slice.v scripts/scan_shift/scan_tb.sv \
+	  > $(TEST_DIR)/scan/files.f
+	@$(call expect_failure,scan_shift,$(TEST_DIR)/scan.log,chains failed,$(call simulate,$(TEST_DIR)/scan/files.f,scan_tb,1,$(TEST_DIR)/scan))
+	@echo "test-checks: reset with s_axi_bvalid left out of the register reset"
+	@mkdir -p $(TEST_DIR)/reset
+	@sed '0,/s_axi_bvalid <= 1.b0;/{/s_axi_bvalid <= 1.b0;/d}' rtl/top/ack_axi_regs.sv > $(TEST_DIR)/reset/ack_axi_regs.sv
+	@! cmp -s rtl/top/ack_axi_regs.sv $(TEST_DIR)/reset/ack_axi_regs.sv
+	@printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(subst rtl/top/ack_axi_regs.sv,$(TEST_DIR)/reset/ack_axi_regs.sv,$(FULL_RTL)) \
+	  scripts/reset_xcheck/reset_tb.sv > $(TEST_DIR)/reset/files.f
+	@$(call expect_failure,reset_xcheck,$(TEST_DIR)/reset.log,s_axi_bvalid .* FAIL,$(call simulate,$(TEST_DIR)/reset/files.f,reset_tb,1))
+	@echo "test-checks: every check failed on its bad input"
+
+# Run a check that must fail, and fail unless it does, with the expected message:
+# $(call expect_failure,NAME,LOG,PATTERN,COMMAND)
+expect_failure = if { $(4); } > $(2) 2>&1; then echo "test-checks: $(1) passed a bad input, see $(2)"; exit 1; fi; \
+  grep -E '$(3)' $(2) || { echo "test-checks: $(1) failed, but not with '$(3)', see $(2)"; exit 1; }; \
+  echo "test-checks: $(1) failed as expected"

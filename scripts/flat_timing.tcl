@@ -1,0 +1,242 @@
+# Flat timing and clock table
+
+proc setting {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+  if {$default ne ""} { return $default }
+  error "flat_timing: no $name in the environment"
+}
+set views [setting CHECK_VIEWS]
+set mode [setting FLAT_MODE]
+set corner [setting FLAT_CORNER]
+set report [setting FLAT_REPORT timing]
+if {$report ni {timing clocks}} { error "flat_timing: FLAT_REPORT is $report, not timing or clocks" }
+set results [setting FLAT_RESULTS]
+set sdc [setting FLAT_SDC constraints/ack_coalescer_$mode.sdc]
+set spef_dir [setting FLAT_SPEF_DIR $views]
+set slices {u_slice0 u_slice1 u_slice2 u_slice3}
+set_thread_count [setting THREADS]
+
+set rows {}
+set failures 0
+proc row {check value target ok} {
+  global rows failures mode corner
+  set result [expr {$ok ? "PASS" : "FAIL"}]
+  if {!$ok} { incr failures }
+  lappend rows [list $check $mode $corner $value $target $result]
+}
+
+# Read the corner's libraries. The SRAM macros have one typical view, which
+# serves every corner, so figures that rest on them are estimates.
+foreach lib [setting LIBS] {
+  set path [string map [list _SS_ _${corner}_] $lib]
+  if {![file readable $path]} { error "flat_timing: no $corner library $path" }
+  read_liberty $path
+}
+foreach lib [setting MACRO_LIBS] { read_liberty $lib }
+
+# Link the top over the slice netlist
+foreach level {ack_slice ack_coalescer} {
+  set netlist [file join $views $level.v]
+  if {![file readable $netlist]} { error "flat_timing: cannot read $netlist" }
+  read_verilog $netlist
+}
+link_design -hier ack_coalescer
+
+# Find out whether the clocks have a tree: before one, a clock net drives
+# thousands of register clock pins.
+set sinks {}
+foreach pin [all_registers -clock_pins] {
+  dict incr sinks [get_full_name [get_nets -of_objects $pin]]
+}
+set widest [tcl::mathfunc::max {*}[dict values $sinks]]
+set tree [expr {$widest <= [setting FLAT_TREE_FANOUT 200]}]
+if {$tree} {
+  set ::clock_tree_built 1
+  puts "flat_timing: clock tree present, largest clock net drives $widest register clock pins"
+} else {
+  puts "flat_timing: no clock tree, a clock net drives $widest register clock pins"
+}
+
+# Read the parasitics of each level, the slice once per instance
+proc read_parasitics {} {
+  global spef_dir corner slices views
+  set top [file join $spef_dir ack_coalescer.spef]
+  set slice [file join $spef_dir ack_slice.spef]
+  if {$spef_dir ne $views} {
+    set top [file join $spef_dir ack_coalescer parasitics $corner.spef]
+    set slice [file join $spef_dir ack_slice parasitics $corner.spef]
+  }
+  foreach file [list $top $slice] {
+    if {![file readable $file]} { error "flat_timing: cannot read $file" }
+  }
+  read_spef $top
+  foreach instance $slices { read_spef -path $instance $slice }
+  return [list $top $slice]
+}
+
+# Constraints. The port budgets count from the mean clock arrival, which needs
+# the parasitics first; the SDC's loads then need them read again.
+if {![file readable $sdc]} { error "flat_timing: cannot read $sdc" }
+if {$tree} { read_parasitics }
+read_sdc $sdc
+set parasitics [read_parasitics]
+if {$tree} { set_propagated_clock [all_clocks] }
+
+# The top's constraints see the slices as blocks, so the slice constraints'
+# derate on the typical-only SRAM views is set here again.
+set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+# Every loaded net needs parasitics; tie cells and unloaded drivers need none
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set missing {}
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} continue
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} { set pin [get_ports -quiet $name] }
+  if {![llength $pin]} { lappend missing $name; continue }
+  set net [get_nets -quiet -of_objects $pin]
+  if {![llength $net]} continue
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[llength [get_ports -quiet -of_objects $net]] && [get_property $pin direction] ne "input"} {
+    lappend loads port
+  }
+  if {![llength $loads]} continue
+  set cell [get_cells -quiet -of_objects $pin]
+  if {[llength $cell] && [string match TIE* [get_property [get_lib_cells -of_objects $cell] name]]} continue
+  lappend missing $name
+}
+row parasitics "[llength $missing] loaded nets unannotated" "0" [expr {![llength $missing]}]
+if {[llength $missing]} { puts "flat_timing: without parasitics: [lrange $missing 0 9]" }
+
+proc slack_of {args} {
+  with_output_to_variable text { report_checks {*}$args -format end -group_path_count 1 }
+  if {[regexp {\s(-?[0-9.]+)\s+\((MET|VIOLATED)\)} $text -> slack]} { return $slack }
+  return ""
+}
+proc show {value} { expr {$value eq "" ? "none" : [format %.1f $value]} }
+
+# Setup at the slow corner, hold at every corner
+if {$report eq "timing"} {
+  set checks [expr {$corner eq "SS" ? {max min} : {min}}]
+  set details [file rootname $results].paths.rpt
+  set channel [open $details w]
+  puts $channel "Flat timing, mode $mode, corner $corner, parasitics [join $parasitics { and }]"
+  puts $channel [expr {$tree ? "Clocks propagated through the tree" : "Clocks ideal: no clock tree yet"}]
+  close $channel
+  foreach check $checks {
+    set name [dict get {max setup min hold} $check]
+    set worst [worst_slack -$check]
+    set total [total_negative_slack -$check]
+    row "${name}_wns_ps" [format %.1f $worst] ">= 0" [expr {$worst >= 0}]
+    row "${name}_tns_ps" [format %.1f $total] "0" [expr {$total >= 0}]
+
+    # Worst paths across each slice boundary, both ways
+    foreach instance $slices {
+      set inputs [get_pins $instance/* -filter "direction == input"]
+      set outputs [get_pins $instance/* -filter "direction == output"]
+      foreach {way pins} [list into $inputs out_of $outputs] {
+        set slack [slack_of -path_delay $check -through $pins]
+        row "${name}_${way}_$instance" [show $slack] ">= 0" [expr {$slack ne "" && $slack >= 0}]
+      }
+      report_checks -path_delay $check -through [concat $inputs $outputs] -group_path_count 3 \
+        -format full_clock_expanded -fields {slew capacitance fanout} >> $details
+    }
+  }
+  puts "flat_timing: worst boundary paths in $details"
+}
+
+# Insertion delay by slice and macro class, and skew in each clock domain
+if {$report eq "clocks"} {
+  set limits {clk 595 clk_reg 714}
+  set skew_limit 100
+  if {!$tree} { set_propagated_clock [all_clocks] }
+  set table [file rootname $results].table.rpt
+  set channel [open $table w]
+  puts $channel "clock group class sinks min_ps max_ps"
+  foreach clock [dict keys $limits] {
+    set groups {}
+    set spread {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+      with_output_to_variable text { report_arrival -digits 3 $pin }
+      set head "($clock ^) r "
+      set at [string first $head $text]
+      if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        error "flat_timing: no $clock arrival at [get_full_name $pin]"
+      }
+      set name [get_full_name $pin]
+      set group top
+      regexp {^(u_slice[0-9]+)/} $name -> group
+      set master [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]
+      set class [expr {[string match fakeram* $master] ? $master : "flip-flops"}]
+      dict lappend groups [list $group $class] $late
+      lappend spread [expr {($early + $late) / 2}]
+    }
+    if {![dict size $groups]} { error "flat_timing: no register is clocked by $clock" }
+    set latest 0
+    foreach key [lsort [dict keys $groups]] {
+      set values [dict get $groups $key]
+      set low [tcl::mathfunc::min {*}$values]
+      set high [tcl::mathfunc::max {*}$values]
+      set latest [expr {max($latest, $high)}]
+      puts $channel [format "%s %s %s %d %.1f %.1f" $clock {*}$key [llength $values] $low $high]
+      puts [format "flat_timing: %-8s %-9s %-16s %6d sinks, insertion %7.1f to %7.1f ps" $clock {*}$key \
+        [llength $values] $low $high]
+    }
+    set skew [expr {[tcl::mathfunc::max {*}$spread] - [tcl::mathfunc::min {*}$spread]}]
+    set note [expr {$tree ? "" : " (no tree)"}]
+    puts [format "flat_timing: %-8s insertion up to %.1f ps, skew %.1f ps" $clock $latest $skew]
+    if {$corner in {SS FF}} {
+      row "${clock}_insertion_ps" [format "%.1f%s" $latest $note] "<= [dict get $limits $clock]" \
+        [expr {$tree && $latest <= [dict get $limits $clock]}]
+      row "${clock}_skew_ps" [format "%.1f%s" $skew $note] "<= $skew_limit" [expr {$tree && $skew <= $skew_limit}]
+    }
+  }
+  close $channel
+  puts "flat_timing: insertion delay table in $table"
+
+  # Clock-pin slew, where the constraints limit the clock path
+  set text [read [set file [open $sdc]]]
+  close $file
+  set limit ""
+  foreach line [split $text \n] {
+    if {[regexp {^\s*set_max_transition\s+(.*-clock_path.*)$} $line -> arguments]} {
+      foreach word $arguments {
+        if {[string is double -strict $word]} { set limit [expr {$limit eq "" ? $word : min($limit, $word)}] }
+      }
+    }
+  }
+  if {$limit eq ""} {
+    puts "flat_timing: [file tail $sdc] sets no set_max_transition -clock_path, so the clock-pin slew check does not apply"
+    lappend rows [list clock_pin_slew_ps $mode $corner "no limit in [file tail $sdc]" "-" "N/A"]
+  } else {
+    set worst 0
+    set worst_pin ""
+    foreach pin [get_pins -hierarchical * -filter "is_clock == 1"] {
+      if {[get_property $pin is_hierarchical]} continue
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} { set worst $slew; set worst_pin [get_full_name $pin] }
+    }
+    row clock_pin_slew_ps [format "%.1f at %s" $worst $worst_pin] "<= $limit" [expr {$worst <= $limit}]
+  }
+}
+
+
+# Print and keep the rows
+set channel [open $results w]
+puts [format "%-26s %-6s %-6s %-32s %-8s %s" check mode corner value target result]
+foreach item $rows {
+  puts [format "%-26s %-6s %-6s %-32s %-8s %s" {*}$item]
+  puts $channel [join $item |]
+}
+close $channel
+puts "flat_timing: the SRAM macros have a typical view only, so figures through them are estimates"
+if {!$tree && $report eq "timing"} {
+  puts "flat_timing: clocks are ideal in these figures, because the layout has no clock tree yet"
+} elseif {!$tree} {
+  puts "flat_timing: the layout has no clock tree yet, so these arrivals run through unbuffered clock nets and fail"
+}
+puts "flat_timing: $report, mode $mode, corner $corner: $failures of [llength $rows] rows failed"
+if {$failures} { exit 1 }
