@@ -46,22 +46,24 @@
       "tb/ack_coalescer_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",
       "+test=bank",
       "+test=forward",
+      "+test=psn",
+      "+test=latency",
+      "+test=axi",
+      "+test=regs",
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_both",
       "+test=stall",
-      "+test=axi",
-      "+test=regs",
-      "+test=psn",
-      "+test=latency",
-      "+test=timer"
+      "+test=cases"
     ]
   },
   "spec": "doc/interface.rst",
