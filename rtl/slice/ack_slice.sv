@@ -245,7 +245,7 @@ module ack_slice
   end
 
   // no more credits back than records sent
-  a_credit_range: assert property (@(posedge clk) disable iff (!rst_q)
+  a_credit_range: assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
     !(evt_credit_q && !evt_sent && evt_credits == CREDIT_W'(EVT_DEPTH)));
 
   assign scan_out = '0;
