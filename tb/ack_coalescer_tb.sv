@@ -1878,12 +1878,8 @@ module ack_coalescer_tb;
     return 1'b1;
   endfunction
 
-  // Evaluate a number, a hex number, a loop variable or a product of them
-  function automatic longint case_value(string text);
-    string left;
-    string right;
-    if (split_pair(text, "*", left, right))
-      return case_value(left) * case_value(right);
+  // Evaluate a number, a hex number or a loop variable
+  function automatic longint case_factor(string text);
     if (text.len() > 2 && text.substr(0, 1) == "0x")
       return longint'(text.substr(2, text.len() - 1).atohex());
     if (is_number(text))
@@ -1892,6 +1888,21 @@ module ack_coalescer_tb;
       return case_vars[text];
     fail($sformatf("case %s: cannot read the value '%s'", case_name, text));
     return 0;
+  endfunction
+
+  // Evaluate a product of factors, left to right
+  function automatic longint case_value(string text);
+    string  left;
+    string  right;
+    string  rest;
+    longint product;
+    product = 1;
+    rest = text;
+    while (split_pair(rest, "*", left, right)) begin
+      product = product * case_factor(left);
+      rest = right;
+    end
+    return product * case_factor(rest);
   endfunction
 
   function automatic bit case_field(string words[$], string key, output string value);
@@ -2073,29 +2084,59 @@ module ack_coalescer_tb;
     configure(period, delay, marks, bytes);
   endtask
 
-  // Run lines [first, last) of the case, with repeat and sweep loops
-  task automatic case_block(int first, int last);
-    string words[$];
-    string inner[$];
-    string low;
-    string high;
-    string name;
-    string text;
+  // Run the lines of the case, with repeat and sweep loops on a stack.
+  // The loops are not recursive, because a recursive task that waits on time does not build in C++.
+  task automatic case_run_lines();
+    string  words[$];
+    string  inner[$];
+    string  low;
+    string  high;
+    string  name;
+    string  text;
+    int     loop_begin[$];
+    int     loop_end[$];
+    string  loop_name[$];
+    longint loop_value[$];
+    longint loop_high[$];
+    longint loop_step[$];
     longint step;
-    int    depth;
-    int    stop;
-    int    i;
-    i = first;
-    while (i < last) begin
+    int     depth;
+    int     stop;
+    int     top;
+    int     i;
+    i = 0;
+    while (i < case_lines.size()) begin
+
+      // close or repeat the innermost loop at its end line
+      top = loop_end.size() - 1;
+      if (top >= 0 && i == loop_end[top]) begin
+        loop_value[top] += loop_step[top];
+        if (loop_value[top] <= loop_high[top]) begin
+          case_vars[loop_name[top]] = int'(loop_value[top]);
+          i = loop_begin[top];
+        end else begin
+          i = loop_end[top] + 1;
+          void'(loop_begin.pop_back());
+          void'(loop_end.pop_back());
+          void'(loop_name.pop_back());
+          void'(loop_value.pop_back());
+          void'(loop_high.pop_back());
+          void'(loop_step.pop_back());
+        end
+        continue;
+      end
+
       words = split_words(case_lines[i]);
       if (words.size() == 0) begin
         i++;
         continue;
       end
+
+      // open a loop: find its end line and push it
       if (words[0] == "repeat" || words[0] == "sweep") begin
         depth = 0;
         stop = -1;
-        for (int j = i + 1; j < last && stop < 0; j++) begin
+        for (int j = i + 1; j < case_lines.size() && stop < 0; j++) begin
           inner = split_words(case_lines[j]);
           if (inner.size() > 0 && (inner[0] == "repeat" || inner[0] == "sweep")) depth++;
           if (inner.size() > 0 && inner[0] == "end") begin
@@ -2109,13 +2150,21 @@ module ack_coalescer_tb;
           return;
         end
         step = case_field(words, "step", text) ? case_value(text) : 1;
-        for (longint v = case_value(low); v <= case_value(high); v += step) begin
-          case_vars[name] = int'(v);
-          case_block(i + 1, stop);
+        if (case_value(low) > case_value(high)) begin
+          i = stop + 1;
+          continue;
         end
-        i = stop + 1;
+        loop_begin.push_back(i + 1);
+        loop_end.push_back(stop);
+        loop_name.push_back(name);
+        loop_value.push_back(case_value(low));
+        loop_high.push_back(case_value(high));
+        loop_step.push_back(step);
+        case_vars[name] = int'(case_value(low));
+        i++;
         continue;
       end
+
       case (words[0])
         "config": case_config(words);
         "desc": case_desc(words);
@@ -2174,7 +2223,7 @@ module ack_coalescer_tb;
     end
     case_vars.delete();
     case_recording = 1'b1;
-    case_block(0, case_lines.size());
+    case_run_lines();
     drain(8000);
     case_recording = 1'b0;
     for (int f = 0; f < FLOWS; f++)
