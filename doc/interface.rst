@@ -283,6 +283,17 @@ bytes, then clears ``unacked`` and disarms the flow. A record with only
 flow was due at the update, whatever else caused the ACK. A descriptor sends
 at most one record.
 
+An update uses the slice's current tick of the cycle in which it passes the
+update stage, both for the due test and for a new ``due_tick``.
+
+Rule 1 opens a flow on whatever descriptor comes first after a core reset,
+so the sender must start each flow with its first packet. If that packet is
+lost, the next one opens the flow, and a retransmitted first packet is then
+taken as a duplicate and acknowledged without being received. Rules 3 and 4
+tell ahead from behind correctly only while a flow has fewer than 2^23 PSNs
+outstanding and the network does not reorder its packets, as RoCEv2
+requires.
+
 A timer operation (see `Ticks and timers`_) for a flow that is due sends an
 ACK with ``psn`` = ``expected - 1``, ``bytes`` = ``unacked`` and ``due`` and
 ``timer`` set, then clears ``unacked`` and disarms the flow. A timer
@@ -295,9 +306,12 @@ The block counts ``clk`` cycles and sends a tick to every slice once in
 ``TICK_PERIOD`` cycles. Each slice counts the ticks that it has received and
 not yet scanned (saturating at 255). Each slice has its own current tick,
 which starts at 0 after a core reset. Whenever the slice's scanner has
-finished the slot of the current tick and a received tick is waiting, the
-current tick advances by one and ``ACK_DELAY`` is sampled for the arms of
-the new tick. The scanner then looks for flows whose ACK is due at the new
+finished the slot of the current tick (every timer operation of the slot has
+passed the update stage) and a received tick is waiting, the current tick
+advances by one and ``ACK_DELAY`` is sampled for the arms of the new tick.
+Arms made before the first tick advance after a core reset use the
+``ACK_DELAY`` value in effect during the state fill. An arm made in the cycle
+of a tick advance belongs to the old tick. The scanner then looks for flows whose ACK is due at the new
 tick and sends each of them a timer operation, which passes through the same
 pipeline as a descriptor and in order with the descriptors of that flow.
 
