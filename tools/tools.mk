@@ -21,3 +21,6 @@ SIM_RUN = poppy sim
 # sixth argument is set: $(call simulate,FILE_LIST,TOP,SEED,INCLUDE_DIRS,DEFINES,ASSERTIONS)
 simulate = $(SIM_RUN) -f $(1) --top $(2) --seed $(3) --timescale 1ns/1ps --threads $(THREADS) \
   $(addprefix +incdir+,$(4)) $(addprefix +define+,$(5)) $(if $(6),,--no-assert)
+
+# Settings and checks of the layout stages that only this place-and-route tool takes
+export PNR_HOOKS = tools/pnr_hooks.tcl
