@@ -1,8 +1,8 @@
 # Top level flow
 # Include after tools/tools.mk and flow/flow.mk.
 
-# Slice views, one corner a session, from the slice's latest database
-SLICE_DB ?= build/ack_slice/3_place.odb
+# Slice views, one corner a session, from the slice's latest database: the routed one once it exists
+SLICE_DB ?= $(firstword $(wildcard build/ack_slice/6_final.odb) build/ack_slice/3_place.odb)
 SLICE_VIEWS := build/ack_slice/views
 SLICE_VIEW_ENV = LEVEL=ack_slice BUILD_DIR=$(SLICE_VIEWS) SLICE_DB=$(SLICE_DB) SLICE_SDC=constraints/ack_slice_func.sdc \
   VIEWS_DIR=$(SLICE_VIEWS) MACRO_LEFS="$(ack_slice_MACRO_LEFS)" MACRO_LIBS="$(ack_slice_MACRO_LIBS)"
@@ -24,9 +24,16 @@ ack_coalescer_JSON := design.json
 ack_coalescer_RTL := rtl/common/ack_pkg.sv rtl/top/ack_top_pkg.sv $(filter-out %_pkg.sv,$(sort $(wildcard rtl/top/*.sv)))
 ack_coalescer_MACRO_LEFS := $(abspath $(SLICE_VIEWS)/ack_slice.lef)
 ack_coalescer_MACRO_LIBS := $(abspath $(SLICE_VIEWS)/ack_slice_SS.lib)
+
+# The slices' GDS holds their cells, and their SRAMs stay black boxes
+SLICE_GDS := build/ack_slice/6_final.gds
+ack_coalescer_GDS_FILES := $(CELL_GDS) $(SLICE_GDS)
+ack_coalescer_BLACK_BOXES := $(ack_slice_MACROS)
 $(eval $(call level_flow,ack_coalescer))
 
-build/ack_coalescer/stamps/synth: $(SLICE_VIEWS)/ack_slice_SS.lib
+# Every corner's view follows the slice database that the top was synthesized against, because a
+# call that remade only the slow view left the others from another database
+build/ack_coalescer/stamps/synth: $(SLICE_VIEWS)/ack_slice_SS.lib $(SLICE_VIEWS)/ack_slice_TT.lib $(SLICE_VIEWS)/ack_slice_FF.lib
 build/ack_coalescer/stamps/floorplan: $(SLICE_VIEWS)/ack_slice.lef
 build/ack_coalescer/equiv.pass: export EQUIV_RULES = control_rule: off
 
@@ -54,3 +61,9 @@ test-check-floorplan:
 	@grep -q '^FAIL orientation' build/tests/check_floorplan_bad.log || \
 	  { echo "check_floorplan: failed, but not on orientation"; exit 1; }
 	@echo "check_floorplan: rejects the unmirrored slice as it should"
+
+# Show that the stages' scan check rejects a chain whose shift inputs were swapped
+.PHONY: test-scan-sources
+test-scan-sources: build/ack_coalescer/4_cts.odb
+	@$(call logged,build/ack_coalescer/tests/scan_sources_swapped.log,env $(ack_coalescer_ENV) \
+	  $(PNR_RUN) tests/cases/scan_sources_swapped.tcl)

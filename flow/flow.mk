@@ -22,6 +22,10 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL* \
   DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_L SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
 SYNTH_DONT_USE := $(DONT_USE) SDF*
 
+# Cell layouts for the GDS, and the merge, which runs in KLayout
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_RUN = QT_QPA_PLATFORM=offscreen klayout -zz
+
 export PLATFORM_DIR THREADS LIBS TECH_LEF CELL_LEFS DONT_USE
 
 # Log a command with its exit code and run time: $(call logged,LOG,COMMAND)
@@ -46,6 +50,9 @@ $(1)_RTL ?= $$(shell python3 -c 'import json, sys; print(*(f for f in json.load(
 $(1)_RTL := $$($(1)_RTL)
 $(1)_MACRO_LEFS ?= $$(foreach m,$$($(1)_MACROS),$$(PLATFORM_DIR)/lef/$$(m).lef)
 $(1)_MACRO_LIBS ?= $$(foreach m,$$($(1)_MACROS),$$(PLATFORM_DIR)/lib/NLDM/$$(m).lib)
+$(1)_GDS_FILES ?= $$(CELL_GDS)
+$(1)_BLACK_BOXES ?= $$($(1)_MACROS)
+$(1)_PLACE_SCRIPTS = $$(filter-out $$(foreach s,clock groute route eco finish views,flow/$(1)/$$(s).tcl),$$(wildcard flow/$(1)/*.tcl))
 $(1)_ENV = LEVEL=$(1) BUILD_DIR=$$($(1)_DIR) SDC=$$($(1)_SDC) \
   MACRO_LEFS="$$($(1)_MACRO_LEFS)" MACRO_LIBS="$$($(1)_MACRO_LIBS)"
 
@@ -63,7 +70,7 @@ $$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/stamps/synth
 # Floorplan, taps, power grid and scan flops
 $$($(1)_DIR)/stamps/floorplan: $$($(1)_DIR)/1_synth.v FORCE
 	@$$(call stamp,$$($(1)_DIR)/1_synth.v $$($(1)_SDC) flow/lib/common.tcl flow/$(1)/setup.tcl \
-	  flow/$(1)/floorplan.tcl scripts/scan_swap.tcl $$($(1)_MACRO_LEFS) $$(wildcard flow/$(1)/*.tcl),$$(LIBS) $$($(1)_MACRO_LEFS) $$(DONT_USE))
+	  flow/$(1)/floorplan.tcl scripts/scan_swap.tcl $$($(1)_MACRO_LEFS) $$($(1)_PLACE_SCRIPTS),$$(LIBS) $$($(1)_MACRO_LEFS) $$(DONT_USE))
 
 $$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/stamps/floorplan
 	@rm -f $$@
@@ -73,7 +80,7 @@ $$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/stamps/floorplan
 # Global placement, scan chains and design repair
 $$($(1)_DIR)/stamps/gplace: $$($(1)_DIR)/2_floorplan.odb FORCE
 	@$$(call stamp,$$($(1)_DIR)/2_floorplan.odb $$($(1)_SDC) flow/lib/common.tcl flow/$(1)/setup.tcl \
-	  flow/$(1)/place.tcl scripts/scan_stitch.tcl $$(wildcard flow/$(1)/*.tcl),$$(DONT_USE))
+	  flow/$(1)/place.tcl scripts/scan_stitch.tcl $$($(1)_PLACE_SCRIPTS),$$(DONT_USE))
 
 $$($(1)_DIR)/3_1_gplace.odb: $$($(1)_DIR)/stamps/gplace
 	@rm -f $$@
@@ -82,7 +89,7 @@ $$($(1)_DIR)/3_1_gplace.odb: $$($(1)_DIR)/stamps/gplace
 # Detailed placement
 $$($(1)_DIR)/stamps/dplace: $$($(1)_DIR)/3_1_gplace.odb FORCE
 	@$$(call stamp,$$($(1)_DIR)/3_1_gplace.odb $$($(1)_SDC) flow/lib/common.tcl flow/$(1)/setup.tcl \
-	  flow/$(1)/detail.tcl $$(wildcard flow/$(1)/*.tcl),$$(DONT_USE))
+	  flow/$(1)/detail.tcl $$($(1)_PLACE_SCRIPTS),$$(DONT_USE))
 
 $$($(1)_DIR)/3_place.odb: $$($(1)_DIR)/stamps/dplace
 	@rm -f $$@
@@ -110,6 +117,70 @@ $$($(1)_DIR)/equiv.pass: $$($(1)_DIR)/stamps/equiv
 	@$$(call logged,$$($(1)_DIR)/logs/equiv.log,env RTL_FILES="$$($(1)_RTL)" MACRO_LIBS="$$($(1)_MACRO_LIBS)" \
 	  STAGES=$$($(1)_DIR)/synth_stages $$(EQUIV_RUN) $(1) $$($(1)_DIR)/3_1_gplace.v $$($(1)_DIR)/equiv)
 	@touch $$@
+
+# Clock tree, and repair of setup at the slow corner and hold at both
+$(1)_STAGE_INPUTS = $$($(1)_SDC) flow/lib/common.tcl flow/lib/stages.tcl flow/$(1)/setup.tcl \
+  $$($(1)_PLACE_SCRIPTS) $$(PNR_HOOKS)
+
+$$($(1)_DIR)/stamps/cts: $$($(1)_DIR)/3_place.odb FORCE
+	@$$(call stamp,$$($(1)_DIR)/3_place.odb $$($(1)_STAGE_INPUTS) flow/$(1)/clock.tcl,$$(LIBS) $$(DONT_USE))
+
+$$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/stamps/cts
+	@rm -f $$@
+	@$$(call logged,$$($(1)_DIR)/logs/4_cts.log,env $$($(1)_ENV) $$(PNR_RUN) flow/$(1)/clock.tcl)
+
+# Global route and repair on its wires
+$$($(1)_DIR)/stamps/groute: $$($(1)_DIR)/4_cts.odb FORCE
+	@$$(call stamp,$$($(1)_DIR)/4_cts.odb $$($(1)_STAGE_INPUTS) flow/$(1)/groute.tcl,$$(LIBS) $$(DONT_USE))
+
+$$($(1)_DIR)/5_1_grt.odb: $$($(1)_DIR)/stamps/groute
+	@rm -f $$@
+	@$$(call logged,$$($(1)_DIR)/logs/5_1_grt.log,env $$($(1)_ENV) $$(PNR_RUN) flow/$(1)/groute.tcl)
+
+# Detailed route
+$$($(1)_DIR)/stamps/route: $$($(1)_DIR)/5_1_grt.odb FORCE
+	@$$(call stamp,$$($(1)_DIR)/5_1_grt.odb $$($(1)_STAGE_INPUTS) flow/$(1)/route.tcl,$$(LIBS) $$(DONT_USE))
+
+$$($(1)_DIR)/5_route.odb: $$($(1)_DIR)/stamps/route
+	@rm -f $$@
+	@$$(call logged,$$($(1)_DIR)/logs/5_route.log,env $$($(1)_ENV) $$(PNR_RUN) flow/$(1)/route.tcl)
+
+# Hold repair on the extracted routed layout, with an incremental route
+$$($(1)_DIR)/stamps/eco: $$($(1)_DIR)/5_route.odb FORCE
+	@$$(call stamp,$$($(1)_DIR)/5_route.odb $$($(1)_STAGE_INPUTS) flow/$(1)/eco.tcl,$$(LIBS) $$(DONT_USE))
+
+$$($(1)_DIR)/5_3_eco.odb: $$($(1)_DIR)/stamps/eco
+	@rm -f $$@
+	@$$(call logged,$$($(1)_DIR)/logs/5_3_eco.log,env $$($(1)_ENV) $$(PNR_RUN) flow/$(1)/eco.tcl)
+
+# Fill, checks, the final database and DEF, and the netlist, from the ECO where the level has one
+$(1)_ROUTED := $$($(1)_DIR)/$$(if $$(wildcard flow/$(1)/eco.tcl),5_3_eco,5_route).odb
+
+$$($(1)_DIR)/stamps/final: $$($(1)_ROUTED) FORCE
+	@$$(call stamp,$$($(1)_ROUTED) $$($(1)_STAGE_INPUTS) flow/$(1)/finish.tcl,$$(LIBS) $$(DONT_USE))
+
+$$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/stamps/final
+	@rm -f $$@
+	@$$(call logged,$$($(1)_DIR)/logs/6_final.log,env $$($(1)_ENV) $$(PNR_RUN) flow/$(1)/finish.tcl)
+
+# GDS, with the kit's cells as instances and the macros as black boxes
+$$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_final.odb flow/lib/merge_gds.py $$($(1)_GDS_FILES)
+	@rm -f $$@
+	@$$(call logged,$$($(1)_DIR)/logs/6_gds.log,$$(GDS_RUN) -rd def_file=$$($(1)_DIR)/6_final.def \
+	  -rd lef_files="$$(TECH_LEF) $$(CELL_LEFS) $$($(1)_MACRO_LEFS)" -rd gds_files="$$($(1)_GDS_FILES)" \
+	  -rd black_boxes="$$($(1)_BLACK_BOXES)" -rd out_file=$$@ -r flow/lib/merge_gds.py)
+
+$$($(1)_DIR)/final.png: $$($(1)_DIR)/6_final.odb flow/lib/picture.tcl
+	@$$(call logged,$$($(1)_DIR)/logs/final_picture.log,env $$($(1)_ENV) DEF=$$($(1)_DIR)/6_final.def \
+	  IMAGE=$$@ $$(PICTURE_RUN) flow/lib/picture.tcl)
+
+.PHONY: cts-$(1) groute-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1)
+cts-$(1): $$($(1)_DIR)/4_cts.odb
+groute-$(1): $$($(1)_DIR)/5_1_grt.odb
+route-$(1): $$($(1)_DIR)/5_route.odb
+eco-$(1): $$($(1)_DIR)/5_3_eco.odb
+final-$(1): $$($(1)_DIR)/6_final.odb
+gds-$(1): $$($(1)_DIR)/6_final.gds $$($(1)_DIR)/final.png
 
 .PHONY: synth-$(1) floorplan-$(1) gplace-$(1) place-$(1) picture-$(1) equiv-$(1) ci-$(1)
 synth-$(1): $$($(1)_DIR)/1_synth.v

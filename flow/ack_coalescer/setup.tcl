@@ -56,3 +56,31 @@ set reg_chain 16
 
 # Placement
 set place_density 0.62
+
+# Clock tree: LVT buffers, with the nets on M5 and M6
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_layers M5-M6
+set clock_max_skew 30
+set clock_no_inverters 1
+
+# The clk_reg divider's lead on the spine's registers, in ps, inside the 44 ps that sign-off
+# allows a port register (5% of the period)
+set divider_lead 25
+
+# The flow leaves scan_en free and gives its paths 6 clk cycles (5.3 ns), so that its tree
+# across the die stays bounded. The specification holds scan_en low in functional mode, and
+# it changes only in shift mode, whose clock period is 10 ns, so the 5.3 ns bound is the
+# tighter one. Sign-off holds scan_en by case analysis in both modes.
+set scan_enable_cycles 6
+
+# Timing repair, in ps
+set setup_margin 10
+set hold_margin 10
+
+# Routing: the share of each layer kept back from the global router
+set route_adjustment 0.25
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -37,3 +37,20 @@ set m6_offset 1.6
 
 # Placement
 set place_density 0.62
+
+# Clock tree. LVT buffers and wires on M5 and M6 keep the insertion delay within the slice's budget.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_layers M5-M6
+set clock_max_skew 25
+
+# Timing repair, in ps
+set setup_margin 20
+set hold_margin 10
+
+# Routing: the platform's share of each layer kept back from the global router
+set route_adjustment 0.25
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -19,6 +19,20 @@ foreach lib [concat $::env(LIBS) $::env(MACRO_LIBS)] {
 set_dont_use $::env(DONT_USE)
 read_db $::env(SLICE_DB)
 
+# Find whether the database has its clock tree and its wires
+set block [ord::get_db_block]
+set built 1
+foreach term [[$block findNet clk] getITerms] {
+  if {[[[$term getInst] getMaster] isSequential]} { set built 0 }
+}
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+
 # Leave the driving cell off the clock port, because the timing model would
 # count its delay into every arc and hide hold at the top.
 set sdc $views/ack_slice_views.sdc
@@ -30,9 +44,20 @@ if {!$count} {
 set channel [open $sdc w]
 puts -nonewline $channel $text
 close $channel
+set ::clock_tree_built $built
 read_sdc $sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$built} {
+  set_propagated_clock [all_clocks]
+}
+if {$routed} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $views/ack_slice_$corner.spef
+  read_spef $views/ack_slice_$corner.spef
+} else {
+  estimate_parasitics -placement
+}
+puts "slice_views: clock tree [expr {$built ? "built" : "ideal"}], wires [expr {$routed ? "extracted" : "estimated"}]"
 
 # Write the views
 write_timing_model -library_name ack_slice_$corner -cell_name ack_slice $views/ack_slice_$corner.lib

@@ -1,0 +1,233 @@
+# ack_coalescer clock tree and timing repair
+
+source flow/lib/common.tcl
+source flow/lib/stages.tcl
+source flow/ack_coalescer/setup.tcl
+source flow/ack_coalescer/regions.tcl
+source flow/ack_coalescer/scan_sources.tcl
+source flow/ack_coalescer/clock_report.tcl
+set_thread_count $::env(THREADS)
+load_corner_stage 3_place 0
+
+# The shared loader finds a fast view by _SS_ in its name, which the slice's views lack, and
+# leaves the fast corner on the slice's SS view (310 ps from clk to evt_data against 174)
+read_liberty -corner fast [string map {_SS.lib _FF.lib} [lindex $::env(MACRO_LIBS) 0]]
+
+# Settings of the tool layer
+source $::env(PNR_HOOKS)
+
+# Shift-mode budget for scan_en
+set_multicycle_path -setup -start $scan_enable_cycles -from [get_ports scan_en]
+set_multicycle_path -hold -start [expr {$scan_enable_cycles - 1}] -from [get_ports scan_en]
+estimate_parasitics -placement
+set scan_sources [scan_sources]
+
+# Find the slices, the slice row and the clock pins
+set block [ord::get_db_block]
+set slices [slice_names]
+set row_y0 [ord::dbu_to_microns [[[$block findInst [lindex $slices 0]] getBBox] yMin]]
+set row_y1 [ord::dbu_to_microns [[[$block findInst [lindex $slices 0]] getBBox] yMax]]
+set die_w [ord::dbu_to_microns [[$block getDieArea] xMax]]
+set die_h [ord::dbu_to_microns [[$block getDieArea] yMax]]
+set middle [expr {$die_w / 2}]
+set divider [[$block findInst u_clk_div.phase_q\$_DFF_P_] findITerm CLK]
+set reg_net [[[$block findInst u_clk_div.u_buf] findITerm Y] getNet]
+
+proc pin_xy {term} {
+  lassign [$term getAvgXY] found x y
+  list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+}
+
+proc pin_name {term} {
+  return "[[$term getInst] getName]/[[$term getMTerm] getName]"
+}
+
+# Sort the clk registers
+set groups [clock_groups]
+dict for {name pins} $groups {
+  puts "clock: [llength $pins] registers in the $name group"
+}
+
+# Insert one trunk buffer and return its output net. insert_buffer legalizes the new cell at
+# once, and a cell takes the region of its loads or none: a slice's clock driver, with no
+# region, landed 67 um from its pin outside the corridor's region. So each trunk cell joins the
+# region under the place it was meant for and goes back there for the legalizer.
+proc trunk_buffer {cell name x y loads} {
+  set block [ord::get_db_block]
+  set inst [insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] \
+    -buffer_name $name -net_name ${name}_net]
+  set inst [$block findInst [get_full_name $inst]]
+  set px [ord::microns_to_dbu $x]
+  set py [ord::microns_to_dbu $y]
+  set home NULL
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$px >= [$box xMin] && $px < [$box xMax] && $py >= [$box yMin] && $py < [$box yMax]} {
+        set home [lindex [$region getGroups] 0]
+      }
+    }
+  }
+  if {[$inst getGroup] ne "NULL" && [$inst getGroup] ne $home} {
+    [$inst getGroup] removeInst $inst
+  }
+  if {$home ne "NULL" && [$inst getGroup] eq "NULL"} {
+    $home addInst $inst
+  }
+  $inst setLocation [expr {$px - [[$inst getMaster] getWidth] / 2}] $py
+  lappend ::trunk_cells $inst
+  [$inst findITerm Y] getNet
+}
+
+# Build the trunk. Beside the clk pin, one root buffer feeds each half of the south corridor,
+# and others the spine and the divider. Each half ends in a branch buffer below its channel,
+# midway between the clock pins of the two slices on that side, so both slices see the same
+# cells and wire. Each slice pin has a driver of its own beside it, which keeps its slew low,
+# and the taps of the stations beside the outer slices start at the branch.
+set trunk_cells {}
+set corridor_y [expr {$row_y0 / 2}]
+set taps [dict create]
+dict set taps spine [trunk_buffer BUFx12f_ASAP7_75t_L clk_spine $middle $corridor_y [dict get $groups spine]]
+dict set taps divider [trunk_buffer BUFx4_ASAP7_75t_L clk_divider $middle [expr {$corridor_y + 2}] \
+  [list [pin_name $divider]]]
+foreach side {west east} first {0 2} offset {-4 4} {
+  set pair [list [lindex $slices $first] [lindex $slices [expr {$first + 1}]]]
+  set pins [concat [lmap slice $pair { string cat $slice /clk }] \
+    [dict get $groups ${side}_south] [dict get $groups ${side}_north]]
+  set branch [expr {([lindex [pin_xy [[$block findInst [lindex $pair 0]] findITerm clk]] 0] + \
+    [lindex [pin_xy [[$block findInst [lindex $pair 1]] findITerm clk]] 0]) / 2}]
+  trunk_buffer $clock_root_buffer clk_${side}_root [expr {$middle + $offset}] 1.0 $pins
+  trunk_buffer $clock_root_buffer clk_${side}_branch $branch $corridor_y $pins
+  foreach slice $pair {
+    lassign [pin_xy [[$block findInst $slice] findITerm clk]] x y
+    trunk_buffer BUFx12f_ASAP7_75t_L clk_$slice $x [expr {$row_y0 - 1.0}] [list $slice/clk]
+  }
+  foreach corridor {south north} dy {-2 2} {
+    dict set taps ${side}_$corridor [trunk_buffer BUFx8_ASAP7_75t_L clk_${side}_$corridor $branch \
+      [expr {$corridor_y + $dy}] [dict get $groups ${side}_$corridor]]
+  }
+}
+detailed_placement
+
+# Build the trees below the taps and clk_reg's own tree
+set tree_nets [list [$reg_net getName]]
+foreach name {spine west_south west_north east_south east_north} {
+  lappend tree_nets [[dict get $taps $name] getName]
+}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -clk_nets $tree_nets \
+  {*}$cts_options
+report_cts -out_file $::env(BUILD_DIR)/reports/4_cts.tree.rpt
+adopt_free_cells
+detailed_placement
+read_tree_constraints
+
+# Shift-mode budget for scan_en, again with the new constraints
+set_multicycle_path -setup -start $scan_enable_cycles -from [get_ports scan_en]
+set_multicycle_path -hold -start [expr {$scan_enable_cycles - 1}] -from [get_ports scan_en]
+
+# Time the trunk on global routes. The placement estimate read its long wires about 50 ps
+# slower than the routes did, and a tree balanced on it put the spine 80 ps after the slices.
+# The routes here serve timing alone, so they may overflow; the next stage routes afresh.
+set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adjustment
+global_route -allow_congestion
+estimate_parasitics -global_routing
+global_route -start_incremental
+
+proc update_routes {} {
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+
+# Offset of a group's mean arrival from its aim, on the mean of SS and FF: the slices' flip-flops,
+# or another group's mean less a lead. Wire is a larger share of the slices' trunk than of a
+# delay chain, so the trunk is relatively slower at FF, and sizing a chain on the mean of the
+# corners splits that error between them.
+proc group_gap {pins {reference {}} {lead 0}} {
+  set gap 0.0
+  foreach corner {slow fast} {
+    set aim [expr {[llength $reference] ? [mean_arrival $reference $corner] - $lead : [slice_flops $corner]}]
+    set gap [expr {$gap + ($aim - [mean_arrival $pins $corner]) / 2}]
+  }
+  return $gap
+}
+
+# Delay each group's tap until its registers sit on the slices' flip-flops. The divider is the
+# port register of clk_reg_phase, so it stays within the port-register limit of the spine's
+# mean, and is clocked divider_lead ps ahead of it to bring clk_reg that much earlier. Its tap
+# hangs from the spine's chain, as far along as it stays early, so that clk and clk_reg share
+# most of their clock path and timing between them loses less to derates.
+set delay_cell BUFx2_ASAP7_75t_L
+set spine_chain {}
+foreach name {spine west_south west_north east_south east_north divider} {
+  set pins [expr {$name eq "divider" ? [list [pin_name $divider]] : [dict get $groups $name]}]
+  set reference [expr {$name eq "divider" ? [dict get $groups spine] : {}}]
+  set lead [expr {$name eq "divider" ? $divider_lead : 0}]
+  set net [dict get $taps $name]
+  set driver [lindex [lmap term [$net getITerms] { expr {[$term isOutputSignal] ? [$term getInst] : [continue]} }] 0]
+  if {$name eq "divider"} {
+    set input [$driver findITerm A]
+    set start [$input getNet]
+    foreach node $spine_chain {
+      $input disconnect
+      $input connect $node
+      update_routes
+      if {[group_gap $pins $reference $lead] < 0} {
+        $input disconnect
+        $input connect $start
+        break
+      }
+      set start $node
+    }
+    update_routes
+    puts "clock: the divider's tap hangs from [$start getName]"
+  }
+  lassign [$driver getLocation] x y
+  set count 0
+  while {1} {
+    set gap [group_gap $pins $reference $lead]
+    if {$count > 0 && $gap < $step / 2} break
+    if {$count == 0 && $gap <= 0} break
+    if {$name eq "spine"} { lappend spine_chain $net }
+    set loads [lmap term [$net getITerms] { expr {[$term isInputSignal] ? [pin_name $term] : [continue]} }]
+    set net [trunk_buffer $delay_cell clk_${name}_delay [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $loads]
+    incr count
+    update_routes
+    set step [expr {$gap - [group_gap $pins $reference $lead]}]
+    if {$step <= 0} {
+      error "clock: a delay cell on the $name tap gained nothing"
+    }
+  }
+  puts [format "clock: %s tap, %d delay cells, %.1f ps before its aim on the mean of SS and FF" \
+    $name $count [group_gap $pins $reference $lead]]
+}
+# Keep the trunk as built
+foreach inst $trunk_cells {
+  set_dont_touch [get_cells [$inst getName]]
+}
+adopt_free_cells
+detailed_placement
+update_routes
+
+# Time against the built tree
+report_clock_tree 4_cts.built
+report_slice_clocks 4_cts.built
+puts "clock: before repair, setup [worst_slack -max] ps, hold [worst_slack -min] ps"
+
+# Repair setup at SS, then hold at SS and FF
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+adopt_free_cells
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+
+# Report and save
+estimate_parasitics -global_routing
+global_connect
+check_supplies
+check_scan_sources $scan_sources
+report_clock_tree 4_cts
+report_slice_clocks 4_cts
+report_stage 4_cts
+save_stage 4_cts

@@ -1,0 +1,55 @@
+# ack_coalescer fill, checks and final database
+
+source flow/lib/common.tcl
+source flow/lib/stages.tcl
+source flow/ack_coalescer/setup.tcl
+source flow/ack_coalescer/clock_report.tcl
+set_thread_count $::env(THREADS)
+load_corner_stage 5_route
+
+# Give the fast corner the slice's FF view, which the shared loader misses
+read_liberty -corner fast [string map {_SS.lib _FF.lib} [lindex $::env(MACRO_LIBS) 0]]
+
+# Settings of the tool layer
+source $::env(PNR_HOOKS)
+
+# Shift-mode budget for scan_en
+set_multicycle_path -setup -start $scan_enable_cycles -from [get_ports scan_en]
+set_multicycle_path -hold -start [expr {$scan_enable_cycles - 1}] -from [get_ports scan_en]
+
+# Fill every gap in the rows
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# Check supplies, wiring and rules
+check_supplies
+check_routed_wiring
+set drc_report $::env(BUILD_DIR)/reports/6_final.drc.rpt
+set markers [count_drc_markers $drc_report]
+if {$markers > 0} {
+  error "finish: $markers markers, listed in $drc_report"
+}
+puts "finish: wiring and rules clean"
+
+# Save before extraction, which drops the router's patches
+save_stage 6_final
+write_verilog -remove_cells {TAPCELL* FILLER*} $::env(BUILD_DIR)/6_final.v
+
+# Time the extracted layout; the stage report leaves the fillers out
+remove_fillers
+extract_parasitics {*}$extract_options -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_clock_tree 6_final
+report_slice_clocks 6_final
+report_stage 6_final
+report_wire_length -summary -detailed_route
+foreach corner {slow fast} {
+  report_checks -path_delay max -scenes $corner -group_path_count 3 -format full_clock_expanded \
+    > $::env(BUILD_DIR)/reports/6_final.setup_$corner.rpt
+  report_checks -path_delay min -scenes $corner -group_path_count 3 -format full_clock_expanded \
+    > $::env(BUILD_DIR)/reports/6_final.hold_$corner.rpt
+  puts [format "finish: %s corner, setup %.1f ps, hold %.1f ps" $corner \
+    [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > $::env(BUILD_DIR)/reports/6_final.electrical.rpt

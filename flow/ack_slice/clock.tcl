@@ -1,0 +1,103 @@
+# ack_slice clock tree and timing repair
+
+source flow/lib/common.tcl
+source flow/lib/stages.tcl
+source flow/ack_slice/setup.tcl
+set_thread_count $::env(THREADS)
+load_corner_stage 3_place 0
+source $::env(PNR_HOOKS)
+estimate_parasitics -placement
+
+# Take the SRAM clock pins off the tree. The tree builder would give them a macro tree of
+# their own, clocked apart from the registers that take their read data.
+set block [ord::get_db_block]
+set srams {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set term [$inst findITerm clk]
+  if {$term eq "NULL" || [[$term getNet] getName] ne "clk"} {
+    error "clock: [$inst getName] has no clk pin on the clk net"
+  }
+  $term disconnect
+  lappend srams $inst
+}
+puts "clock: took [llength $srams] SRAM clock pins off the tree"
+
+# Keep the clock gates as synthesis made them. The equivalence check pairs them by cell, and
+# a resized or re-thresholded gate left it without an answer.
+set clock_gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} { lappend clock_gates [$inst getName] }
+}
+set_dont_touch [get_cells $clock_gates]
+puts "clock: [llength $clock_gates] clock gates kept as they are"
+
+# Build the tree
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  {*}$cts_options
+report_cts -out_file $::env(BUILD_DIR)/reports/4_cts.tree.rpt
+
+# Hang each SRAM on the tree level with the registers that take its read data: find the leaf
+# that clocks most of them, and drive the SRAM clock pin from that leaf's own input through a
+# copy of the leaf buffer beside the pin. The leaf must come from clk through buffers alone,
+# because a gated leaf would stop the SRAM's clock.
+foreach inst $srams {
+  set leaves {}
+  foreach reader [read_data_registers $inst] {
+    set net [[[$block findInst $reader] findITerm CLK] getNet]
+    lassign [trace_source $net] kind source inversions
+    if {$kind eq "port" && [$source getName] eq "clk" && $inversions == 0} {
+      dict incr leaves [$net getName]
+    }
+  }
+  if {![dict size $leaves]} {
+    error "clock: no ungated leaf clocks the read data registers of [$inst getName]"
+  }
+  set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
+  set driver ""
+  foreach term [[$block findNet $leaf] getITerms] {
+    if {[$term isOutputSignal]} { set driver [$term getInst] }
+  }
+  set parent [[$driver findITerm A] getNet]
+
+  # Put the copy just outside the halo, on the side of the pin
+  set pin [$inst findITerm clk]
+  lassign [$pin getAvgXY] found x y
+  set box [$inst getBBox]
+  set gap [ord::microns_to_dbu [expr {$macro_halo + 0.5}]]
+  if {$x > ([$box xMin] + [$box xMax]) / 2} {
+    set x [expr {[$box xMax] + $gap}]
+  } else {
+    set x [expr {[$box xMin] - $gap - [[$driver getMaster] getWidth]}]
+  }
+  $pin connect $parent
+  set name [string map {\\ "" [ _ ] _ . _} [$inst getName]]
+  insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins [list [$inst getName]/clk] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name clkbuf_$name -net_name clknet_$name
+  puts "clock: [$inst getName] beside $leaf, which clocks [dict get $leaves $leaf] of its read data registers"
+}
+global_connect
+detailed_placement
+
+# Time against the built tree
+read_tree_constraints
+estimate_parasitics -placement
+report_clock_tree 4_cts.built
+puts "clock: before repair, setup [worst_slack -max] ps, hold [worst_slack -min] ps"
+
+# Repair setup at SS, then hold at SS and FF
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# Report and save
+estimate_parasitics -placement
+global_connect
+check_supplies
+check_scan 4_cts
+report_clock_tree 4_cts
+report_stage 4_cts
+save_stage 4_cts
