@@ -322,7 +322,11 @@ The scanner falls behind only in a bank that receives descriptors at its
 full rate: a timer operation then waits for a free cycle of the bank, and
 after waiting 2,048 cycles takes one by force. A forced operation costs one
 SRAM cycle, or two when it sends an ACK, so a saturated bank still accepts
-at least 499 descriptors in 1,000 cycles. Each timer operation in such a
+at least 499 descriptors per 1,000 cycles on average over any window of
+10,000 cycles or more (a single window of 1,000 cycles that holds a forced
+operation can take 498). The wait of the next timer operation starts when
+the forced one issues, so forced operations in one bank are at least 2,048
+cycles apart. Each timer operation in such a
 bank can wait up to 2,048 cycles, and a slot holds at most 256 operations
 per bank.
 

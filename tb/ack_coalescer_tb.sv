@@ -1029,6 +1029,123 @@ module ack_coalescer_tb;
     check_counters("workload");
   endtask
 
+  // Forced timer slots of one bank. Two forced ACKs of one bank should lie
+  // the 2048-cycle wait, the two SRAM cycles of the first ACK and a cycle of
+  // hand-over apart. The slack of five cycles is the bench's own allowance.
+  localparam int SATURATE_DESCRIPTORS = 2450;
+  localparam int FORCED_SPACING_SLACK = 5;
+
+  longint forced_spacing[BANKS];
+
+  task automatic force_bank(int lane);
+    int     forced_flow[2];
+    longint block[3];
+    longint start_count;
+    longint block_count;
+    longint accepted;
+    longint saturated_until;
+    longint bound;
+    longint restart;
+
+    // Stop the ticks while the two flows arm. Two arms in different ticks
+    // would add a tick advance to the spacing of their forced ACKs.
+    change_period(0);
+    while (cycle <= write_bvalid_cycle + 8 + ADVANCE_WAIT) cycles(1);
+    start_count = desc_accepted;
+    for (int k = 0; k < 2; k++) begin
+      forced_flow[k] = (16 + 16 * k) * 16 + lane;
+      flow_record_cycle[forced_flow[k]] = -1;
+      send(make(forced_flow[k], SEQ, 1'b0, 1'b0, 1000));
+    end
+    for (int i = 0; i < SATURATE_DESCRIPTORS; i++)
+      send(make(48 * 16 + lane, SEQ, 1'b1, 1'b0, pick(64, 1500)));
+    while (desc_accepted < start_count + 2) cycles(1);
+    cycles(UPDATE_WAIT);
+    change_period(64);
+    restart = write_bvalid_cycle + 8;
+
+    // count descriptors in three blocks of 1000 cycles around the first forced slot
+    cycles(100);
+    start_count = desc_accepted;
+    for (int b = 0; b < 3; b++) begin
+      block_count = desc_accepted;
+      cycles(1000);
+      block[b] = desc_accepted - block_count;
+    end
+    accepted = desc_accepted - start_count;
+    if (accepted < 3 * 499)
+      fail($sformatf("bank %0d accepted %0d descriptors in 3000 cycles with a timer operation forced, at least %0d expected",
+                     lane, accepted, 3 * 499));
+    wait_sent();
+    saturated_until = cycle;
+
+    // check each forced timer ACK against its bound, then their spacing
+    for (int k = 0; k < 2; k++) begin
+      bound = restart + 3 * 64 + ADVANCE_WAIT + (k + 1) * FORCED_WAIT + LAG_BASE;
+      if (saturated_until <= bound)
+        fail($sformatf("bank %0d saturated only until cycle %0d, before the bound %0d of flow %03h", lane,
+                       saturated_until, bound, forced_flow[k]));
+      while (flow_record_cycle[forced_flow[k]] < 0 && cycle <= bound) cycles(1);
+      if (flow_record_cycle[forced_flow[k]] < 0 || flow_record_cycle[forced_flow[k]] > bound)
+        fail($sformatf("timer ACK of flow %03h at cycle %0d, bound %0d with the bank saturated until %0d",
+                       forced_flow[k], flow_record_cycle[forced_flow[k]], bound, saturated_until));
+    end
+    forced_spacing[lane] = flow_record_cycle[forced_flow[1]] - flow_record_cycle[forced_flow[0]];
+    if (forced_spacing[lane] < FORCED_WAIT || forced_spacing[lane] > FORCED_WAIT + FORCED_SPACING_SLACK)
+      fail($sformatf("bank %0d: forced timer ACKs %0d cycles apart, %0d to %0d expected", lane, forced_spacing[lane],
+                     FORCED_WAIT, FORCED_WAIT + FORCED_SPACING_SLACK));
+    say($sformatf("bank %0d: %0d + %0d + %0d descriptors in 3000 cycles, timer ACKs %0d and %0d cycles after the ticks restarted",
+                  lane, block[0], block[1], block[2], flow_record_cycle[forced_flow[0]] - restart,
+                  flow_record_cycle[forced_flow[1]] - restart));
+    cycles(100);
+  endtask
+
+  // Descriptors one bank takes while rec_ready is low
+  longint bank_held[BANKS];
+
+  task automatic hold_bank(int lane);
+    longint taken;
+    longint settled;
+    int     waited;
+    rec_hold_low = 1'b1;
+    taken = desc_accepted;
+    for (int i = 0; i < 100; i++)
+      send(make((64 + i) * 16 + lane, SEQ, 1'b1, 1'b0, pick(64, 1500)));
+    cycles(300);
+    settled = desc_accepted;
+    cycles(100);
+    bank_held[lane] = desc_accepted - taken;
+    if (desc_accepted != settled)
+      fail($sformatf("bank %0d still taking descriptors 300 cycles into a record stall", lane));
+    else if (bank_held[lane] != bank_held[bank_lane])
+      fail($sformatf("bank %0d took %0d descriptors with rec_ready low, bank %0d took %0d", lane, bank_held[lane],
+                     bank_lane, bank_held[bank_lane]));
+
+    // release the records and let the bank empty
+    rec_hold_low = 1'b0;
+    wait_sent();
+    waited = 0;
+    while (model.outstanding() > 0 && waited < 2000) begin
+      cycles(16);
+      waited += 16;
+    end
+    if (model.outstanding() > 0)
+      fail($sformatf("bank %0d: %0d flows still owe records after the stall", lane, model.outstanding()));
+  endtask
+
+  // Spread of the forced ACK spacing over the banks
+  task automatic report_spacing();
+    longint low;
+    longint high;
+    low = forced_spacing[0];
+    high = forced_spacing[0];
+    foreach (forced_spacing[b]) begin
+      if (forced_spacing[b] < low) low = forced_spacing[b];
+      if (forced_spacing[b] > high) high = forced_spacing[b];
+    end
+    say($sformatf("forced timer ACKs %0d to %0d cycles apart over the 16 banks", low, high));
+  endtask
+
   // One bank saturated by flows that keep receiving within the ACK delay
   task automatic test_bank();
     longint start_count;
@@ -1036,9 +1153,6 @@ module ack_coalescer_tb;
     longint block_count;
     longint accepted;
     longint idle_cycle;
-    longint saturated_until;
-    longint bound;
-    int     forced_flow[2];
     real    rate;
     int     worst_block;
     configure(128, 8, 4, 65536);
@@ -1076,29 +1190,25 @@ module ack_coalescer_tb;
 
     // Two flows armed in one tick, then one other flow of the bank at full
     // rate with ack_req set, so it never arms. Each timer operation must be
-    // forced within 2048 cycles of waiting.
-    say("timer operations forced in a saturated bank");
+    // forced within 2048 cycles of waiting. The bank measured above goes
+    // last, because its scanner may still be working off the ticks it
+    // missed, and a tick advance between the two arms would part their
+    // forced ACKs by a few more cycles.
+    say("timer operations forced in every saturated bank");
     configure(64, 2, 4, 65536);
-    for (int k = 0; k < 2; k++) begin
-      forced_flow[k] = (16 + 16 * k) * 16 + bank_lane;
-      flow_record_cycle[forced_flow[k]] = -1;
-      send(make(forced_flow[k], SEQ, 1'b0, 1'b0, 1000));
-    end
-    for (int i = 0; i < 4000; i++)
-      send(make(48 * 16 + bank_lane, SEQ, 1'b1, 1'b0, pick(64, 1500)));
-    wait_sent();
-    saturated_until = cycle;
-    for (int k = 0; k < 2; k++) begin
-      bound = flow_accept_cycle[forced_flow[k]] + 3 * 64 + ADVANCE_WAIT + (k + 1) * FORCED_WAIT + LAG_BASE;
-      if (flow_record_cycle[forced_flow[k]] < 0 || flow_record_cycle[forced_flow[k]] > bound)
-        fail($sformatf("timer ACK of flow %03h at cycle %0d, bound %0d with the bank saturated until %0d",
-                       forced_flow[k], flow_record_cycle[forced_flow[k]], bound, saturated_until));
-      else
-        say($sformatf("timer ACK of flow %03h %0d cycles after its arm, with the bank saturated",
-                      forced_flow[k], flow_record_cycle[forced_flow[k]] - flow_accept_cycle[forced_flow[k]]));
-    end
+    for (int n = 1; n <= BANKS; n++)
+      force_bank((bank_lane + n) % BANKS);
     drain(8000);
+    report_spacing();
     check_counters("forced timer operations");
+
+    // Records held back, then one bank at a time until desc_ready stays low.
+    // The count is not a stated figure, so every bank is held to the first one.
+    say("descriptors taken by each bank with rec_ready low");
+    for (int n = 0; n < BANKS; n++)
+      hold_bank((bank_lane + n) % BANKS);
+    say($sformatf("every bank took %0d descriptors with rec_ready low", bank_held[bank_lane]));
+    check_counters("records held back");
   endtask
 
   function automatic string phase_name(int k);
@@ -1822,6 +1932,20 @@ module ack_coalescer_tb;
     if (last - resumed >= 256 * 64)
       fail("records arrived 256 ticks or more after the stall ended");
     check_counters("stall");
+
+    // One arm per slice in every tick for 256 ticks, so the arms of every
+    // slice land in every wheel slot. With an ACK delay above 128 ticks the
+    // scanner passes the slot 128 away from each due slot while the arm waits.
+    say("ACK_DELAY 200, arms in each of 256 ticks in every slice");
+    configure(16, 200, 4, 65536);
+    model.restart_peak();
+    for (int t = 0; t < 256; t++)
+      for (int s = 0; s < SLICES; s++)
+        send(make(t * 16 + 4 * (t % 4) + s, SEQ, 1'b0, 1'b0, pick(64, 1500)), 3);
+    wait_sent();
+    say($sformatf("%0d flows armed", model.armed_count));
+    drain(8000);
+    check_counters("every wheel slot");
   endtask
 
   // Model-check counterexamples from tests/cases, one file per case
@@ -2260,7 +2384,7 @@ module ack_coalescer_tb;
   task automatic run_test(string name);
     watchdog = name == "latency" ? 12000 : name == "axi" ? 20000 :
                name == "workload" || name == "stall" || name == "regs" || name == "reset_both" ? 40000 :
-               name == "bank" ? 50000 : name == "cases" ? 100000 : 30000;
+               name == "bank" ? 120000 : name == "cases" ? 100000 : 30000;
     case (name)
       "workload": test_workload();
       "bank": test_bank();
