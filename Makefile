@@ -37,3 +37,14 @@ ci:
 	@echo "ci: floorplan and scan targets"
 	$(MAKE) check-floorplan-ack_slice check-floorplan-ack_coalescer test-check-floorplan
 	@echo "ci: all checks passed"
+
+# Whole sign-off of both levels, then the own checks on the final layouts.
+# Every part runs, and the target fails if any failed.
+.PHONY: signoff
+signoff:
+	$(MAKE) gds-ack_slice slice-views gds-ack_coalescer
+	@status=0; \
+	signoff run signoff/ack_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/ack_coalescer.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) checks SLICE_STAGE=6_final TOP_STAGE=6_final || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: some part failed"; fi; exit $$status

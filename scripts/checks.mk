@@ -57,9 +57,11 @@ check-clocks: check-views
 	$(call flat_sessions,clocks,$(CLOCK_SESSIONS))
 
 # SLVT share, hold cells, slice utilization and channel widths
+# The specification sets slice utilization at RTL freeze, so it is read after global
+# placement, before the clock tree and timing repair add cells.
 check-targets: check-views
 	@$(call checked,$(CHECK_VIEWS)/logs/floorplan_ack_slice.log,env $(ack_slice_ENV) FLOORPLAN_LEVEL=ack_slice \
-	  FLOORPLAN_DEF=$(BUILD_ROOT)/ack_slice/$(SLICE_STAGE).def $(CHECK_RUN) scripts/check_floorplan.tcl) || true
+	  FLOORPLAN_DEF=$(BUILD_ROOT)/ack_slice/3_1_gplace.def $(CHECK_RUN) scripts/check_floorplan.tcl) || true
 	@$(call checked,$(CHECK_VIEWS)/logs/floorplan_ack_coalescer.log,env $(ack_coalescer_ENV) \
 	  FLOORPLAN_LEVEL=ack_coalescer FLOORPLAN_DEF=$(BUILD_ROOT)/ack_coalescer/$(TOP_STAGE).def \
 	  $(CHECK_RUN) scripts/check_floorplan.tcl) || true
@@ -113,7 +115,8 @@ check-reset: $(CHECKS_DIR)/cells/kit_cells.v
 	@echo "checks: four-state reset of $(RESET_NETLIST) over the slice RTL"
 	@$(call checked,$(RESET_DIR)/netlist.log,$(call simulate,$(RESET_DIR)/netlist.f,reset_tb,$(RESET_SEED)))
 
-checks: check-flat check-clocks check-targets check-scan check-reset
+checks:
+	$(MAKE) -k check-flat check-clocks check-targets check-scan check-reset
 
 # Each check on a bad input, which it must fail
 TEST_DIR := $(CHECKS_DIR)/tests

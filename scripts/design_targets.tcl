@@ -33,15 +33,24 @@ link_design -hier ack_coalescer
 
 # Count cells, SLVT cells and hold repair cells, by level and flat. Hold repair
 # names its buffers and delay cells by a prefix and a number.
+# Fill, taps and decaps are left out. Areas come from the library cell, because
+# the instance's own area property reads wrongly in the router's timer.
 set counts {}
+set area_of {}
 foreach cell [get_cells -hierarchical *] {
   if {[get_property $cell is_hierarchical] || [get_property $cell is_macro]} continue
   set name [get_full_name $cell]
   set level [expr {[regexp {^u_slice[0-9]+/} $name] ? "slices" : "top"}]
   set master [get_property $cell ref_name]
-  set area [get_property $cell area]
+  if {[regexp {^(FILLER|TAPCELL|DECAP)} $master]} continue
+  if {![dict exists $area_of $master]} {
+    set lib_cell [lindex [get_lib_cells */$master] 0]
+    if {$lib_cell eq ""} { error "design_targets: no library cell for $master" }
+    dict set area_of $master [get_property $lib_cell area]
+  }
+  set area [dict get $area_of $master]
   dict incr counts "$level cells"
-  dict set counts "$level area" [expr {[dict exists $counts "$level area"] ? [dict get $counts "$level area"] : 0.0} + $area]
+  dict set counts "$level area" [expr {([dict exists $counts "$level area"] ? [dict get $counts "$level area"] : 0.0) + $area}]
   if {[string match *_ASAP7_75t_SL $master]} { dict incr counts "$level slvt" }
   set leaf [lindex [split $name /] end]
   if {[regexp "^${hold_prefix}\[0-9\]+\$" $leaf]} {
@@ -50,7 +59,7 @@ foreach cell [get_cells -hierarchical *] {
     }
     dict incr counts "$level hold"
     dict set counts "$level hold_area" \
-      [expr {[dict exists $counts "$level hold_area"] ? [dict get $counts "$level hold_area"] : 0.0} + $area]
+      [expr {([dict exists $counts "$level hold_area"] ? [dict get $counts "$level hold_area"] : 0.0) + $area}]
   }
 }
 foreach level {slices top} {
