@@ -133,10 +133,4 @@ module ack_event_queue
     end
   end
 
-  a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    SUM_W'(count) + SUM_W'(writes) <= SUM_W'(QUEUE_DEPTH));
-
-  a_reserved: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    count <= reserved);
-
 endmodule

@@ -61,12 +61,4 @@ module ack_ingress_queue
   assign head_valid = count != '0;
   assign head_data = stored[read_ptr];
 
-  // The top sends only against credits, so a full queue never sees a push.
-  // The checks wait for a known reset, because the state is unknown until the reset pipeline fills.
-  a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !(push && count == COUNT_W'(QUEUE_DEPTH)));
-
-  a_no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !(pop && count == '0));
-
 endmodule

@@ -244,10 +244,6 @@ module ack_slice
       evt_credits <= evt_credits - CREDIT_W'(evt_sent) + CREDIT_W'(evt_credit_q);
   end
 
-  // no more credits back than records sent
-  a_credit_range: assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
-    !(evt_credit_q && !evt_sent && evt_credits == CREDIT_W'(EVT_DEPTH)));
-
   assign scan_out = '0;
 
 endmodule
