@@ -29,74 +29,74 @@ First review
      - Flow F is armed and due. A descriptor with PSN 500 reads F, and the scanner reads F in the next free cycle, before the descriptor's write-back. The scanner acknowledges through 499 and disarms F, while the descriptor found F armed and did not arm it again. PSN 500 is never acknowledged, and with ``ack_req`` set the acknowledged PSN goes backwards.
      - High
      - Timer operations pass through the bank's pipeline with the same forwarding. The due test, the ACK and the disarm happen in the update stage, in order with descriptors.
-     - Murphi model of the bank pipeline, ``+test=forward``, ``+test=timer``
-     - Open
+     - Murphi model of the bank pipeline (fault run ``bank_timer_no_forward``), ``+test=forward``, ``+test=cases``
+     - Passed
    * - 2
      - The 256 flows of one bank arrive in turn at one per two cycles with an ACK delay of about 1,024 cycles. Each flow comes due about once in 1,024 cycles, so the scanner needs about one read in four cycles from a port that descriptors already fill. The rate falls to about 0.3 per cycle, or the scanner never catches up.
      - High
      - A descriptor that finds its flow due sends the coalesced ACK itself, so flows that keep receiving need no timer operation. The single-bank rate is stated together with the bound for pending timer operations.
-     - ``+test=bank``
-     - Open
+     - ``+test=bank``, 499.7 descriptors per 1,000 cycles
+     - Passed
    * - 3
      - ``ACK_DELAY`` is 4 at tick 10, and flow A arms for tick 14. A register write or a register reset sets the delay to 8, and flow B arms for tick 18. The one arm merge register marks only one slot, so one of the flows stays armed with no mark and is never acknowledged. A delay of 0 or 1 marks a slot that is already scanned, or races its scan, and the ACK comes 256 ticks late.
      - High
      - Each slice samples ``ACK_DELAY`` when its tick advances, the register clamps the delay to at least 2, and the arm merge is written before the scan of its slot.
-     - ``+test=timer``, ``+test=reset_reg``
-     - Open
+     - ``+test=regs``, ``+test=reset_reg``, ``+test=stall``
+     - Passed
    * - 4
      - ``TICK_PERIOD`` is 1,000 and ``rec_ready`` stays low for 3,000 cycles. The event queue fills and the scanner stops inside a group. The next three ticks each read and clear their slot, so the rest of the group and two whole slots are lost.
      - High
      - Each slice keeps its own current tick, which advances only when its scanner has finished the slot, and a saturating count of ticks not yet scanned. Arms are made against that tick.
-     - ``+test=stall``
-     - Open
+     - ``+test=stall``, with a wheel slot in use at every tick
+     - Passed
    * - 5
      - ``rst_n`` and ``s_axi_aresetn`` fall and rise together. The core reset cleared the divider, so ``clk_reg`` had no edge during the resets and the register block never sampled its synchronous reset. Its registers and AXI4-Lite outputs stayed unknown.
      - High
      - The case no longer arises. Neither reset reaches the divider, which follows ``clk_reg_phase``, so ``clk_reg`` never stops, and ``s_axi_aresetn`` resets the register block. The first fix, which ORed the core reset into the register reset, was withdrawn by row 1 of the second review.
      - ``+test=reset_both``, four-state reset simulation
-     - Open
+     - Passed
    * - 6
      - The plan clocked the SRAM pins 60 ps after the bank flip-flops. At FF, with the macro's 50 ps hold, data must then stay until about 96 ps after the launching clock against about 42 ps of clock-to-output. Every macro input misses by about 54 ps and needs four or five buffers, and the offset uses 60 ps of the skew limit. The read path needs no offset.
      - High
      - The SRAM clock pins hang on the register tree, level with the bank flip-flops within 20 ps, and hold repair pads the macro inputs.
-     - Slice clock tree run (SRAM pin against flip-flop arrival, hold buffer area)
-     - Open
+     - Slice clock tree run B1: SRAM clock pins 2 to 5 ps after their read-data flip-flops, hold buffers 5.0% of cell area
+     - Closed
    * - 7
      - An RVT clock buffer is about 27% slower than an LVT one. Scaled from a 52,000-cell block with about 300 ps of LVT tree, an RVT slice tree reaches the SRAM pins in about 360 ps. With 250 ps of top tree the outer slices arrive at about 610 ps, over the 595 ps limit.
      - High
      - LVT clock buffers in both trees, clock nets on M5 and M6, and budgets of 200 ps for the top tree and 270 ps for the slice tree.
-     - Slice and top clock tree runs (insertion delay per slice instance and macro class at SS and FF)
-     - Open
+     - Clock tree runs B1 and C1: 595 ps limit met with 377 ps at SS to every flip-flop and SRAM pin, flat
+     - Closed
    * - 8
      - ``clk_reg`` rises on every second ``clk`` edge. With all four slices busy, the round-robin arbiter grants each slice on the same phase every time, so two slices' counters never count if they sample on ``clk_reg``. A burst from one slice counts half.
      - Medium
      - The counters count on ``clk`` in the top, and the register block reads them as a synchronous transfer.
-     - ``+test=regs``
-     - Open
+     - ``+test=axi``, counters after a one-slice burst and after four-slice traffic
+     - Passed
    * - 9
      - The SRAM samples its address on its own edge. Counting the queue write, an address register, the macro's sample and the read data register, the outer slices take 15 cycles, and one more register in the top's record buffers makes 16.
      - Medium
      - The queue head drives the SRAM address through the arrival and timer select, so the macro's own register is the address stage. The arbiter's buffers are bypassed when empty.
-     - ``+test=latency``
-     - Open
+     - ``+test=latency``, 14 cycles through the outer slices and 12 through the inner ones
+     - Passed
    * - 10
      - The top's 14,000 cells at 0.16 um2 take 2,240 um2 of a 31 x 111 um spine (3,441 um2), so it starts at 65% before the clock delay cells, the boundary hold buffers and the growth from scan netlist to routing.
      - Medium
      - The spine is 42 um wide and the die 562 x 113 um.
-     - Top placement run (spine utilization)
-     - Open
+     - Top placement run T7 and routed run C1: spine 46.5% and 48.9% of its rows
+     - Closed
    * - 11
      - Rows at 54% need 7,704 um2, and with the macros and 1 um halos a 125 x 90 um slice has almost no margin. The flow's default macro halo of 10 um does not let two 42 um banks stack in 90 um.
      - Medium
      - The slice is 124 x 92 um, with 1 um halos set in the floorplan, a 0.5 um core margin and no core ring.
-     - Floorplan check
-     - Open
+     - Floorplan check, slice 54.1% at the floorplan
+     - Passed
    * - 12
      - The kit's SRAM model ORs each write into the stored word and reads X in a cycle without chip enable. With it, the zero fill after reset leaves every entry unknown, and four-state simulation shows an unknown ``rec_valid``.
      - Medium
      - The SRAM wrappers use the project's own models, whose writes overwrite the word.
      - ``+test=workload`` on the project's models, four-state reset simulation
-     - Open
+     - Passed
 
 Noted without change
 --------------------
@@ -115,14 +115,14 @@ Noted without change
      - Hold from the spine stations into the inner slices comes to about 0 ps at FF, because the inner slices are clocked late to match the outer ones.
      - Low
      - Hold repair with margin covers it, and the plan needs no change.
-     - Flat timing run at FF
-     - Open
+     - Flat timing of run C1: hold into the inner slices +63.2 and +68.7 ps at FF
+     - Closed
    * - 2
      - The split of the IR drop limit between slice and top could not be judged while the plan did not say where the supply enters the top.
      - Low
      - The plan now states that the top's supply pins are its M9 straps, fed by the chip over their whole length.
-     - IR drop in the sign-off run of each level
-     - Open
+     - IR drop in the sign-off of each level: slice 0.59% of 1%
+     - Open at the top
 
 Second review
 -------------
@@ -142,28 +142,28 @@ Second review
      - High
      - ``clk_reg`` keeps running through both resets, and only ``s_axi_aresetn`` resets the register block. Accepted transfers complete across a core reset.
      - ``+test=reset_core``, ``+test=axi``
-     - Open
+     - Passed
    * - 2
      - A core reset cleared the divider, so ``clk_reg`` restarted on a ``clk`` edge set by the end of the reset. When the reset ended on the other parity, ``clk_reg`` was one ``clk`` cycle off the register master's clock, and the boundary carried no phase by which the chip could tell.
      - High
      - The ``clk_reg_phase`` input sets the divider at every ``clk`` edge, so ``clk_reg`` stays in phase with the register master whatever the resets do.
      - ``+test=reset_core``, ``+test=reset_both``
-     - Open
+     - Passed
    * - 3
      - An in-sequence descriptor with ``ack_req`` set, whose ECN mark brings ``marks`` to ``CNP_THRESHOLD``, needs an ACK and a CNP. A record carried one kind and a descriptor sends at most one record, so one of the two was lost.
      - High
      - The record carries ``ack``, ``nak`` and ``cnp`` as flag bits, so one record holds an ACK or a NAK together with a CNP.
      - ``+test=psn``, ``+test=workload``
-     - Open
+     - Passed
    * - 4
      - A bank receives descriptors at one per two cycles, and the plan forced a waiting timer operation after 16 cycles. A forced operation that sends an ACK costs two cycles, so the bank takes 7 descriptors in 16 cycles, about 437 in 1,000, below its rate of one per two cycles.
      - High
      - A timer operation is forced only after 2,048 cycles of waiting. One for a flow that is not due costs a single read cycle. A saturated bank then keeps at least 499 descriptors in 1,000 cycles.
-     - ``+test=bank``, ``+test=timer``
-     - Open
+     - ``+test=bank``, forced slots in all 16 banks
+     - Passed
    * - 5
      - The insertion delay from the ``clk`` pin to the record output register, with its clock-to-output, would leave too little of the cycle for the 400 ps record output budget.
      - None
      - The case does not hold as stated. Port budgets count from the mean clock arrival at the port registers, as the sign-off measures them, and the chip balances its tree to that arrival. What the case does require, port registers close to the mean arrival, is held by the sign-off's port skew check.
-     - Sign-off timing run of the top (port budgets and port skew)
-     - Open
+     - Sign-off timing of the top: port skew 16.5 ps against 44 ps
+     - Passed

@@ -279,7 +279,9 @@ The block is a strip of about 5:1 that sits between the receive parser to
 the south and the transmit engine to the north. The four slices stand in a
 row, two on each side of a central spine, with each pair mirrored about it.
 East-west corridors above and below the slice row carry the top's buses and
-clock trunk. Coordinates are in um from the die's south-west corner.
+clock trunk. Coordinates are in um from the die's south-west corner, as built at RTL
+freeze (see `Outline at RTL freeze`_). The corridors are rounded to whole
+rows, so the die is 121.23 um tall.
 
 .. list-table::
    :header-rows: 1
@@ -289,39 +291,39 @@ clock trunk. Coordinates are in um from the die's south-west corner.
      - y (um)
      - Contents
    * - Die
-     - 0 to 562
-     - 0 to 113
+     - 0 to 602
+     - 0 to 121.2
      -
    * - South corridor
-     - 0 to 562
+     - 0 to 602
      - 0 to 10.5
      - Descriptor links, clock trunk, outer stations
    * - Slice row
-     - 2 to 560
-     - 10.5 to 102.5
+     - 2 to 600
+     - 10.5 to 110.5
      -
    * - North corridor
-     - 0 to 562
-     - 102.5 to 113
+     - 0 to 602
+     - 110.5 to 121.2
      - Event links, outer stations
    * - ``u_slice0``
-     - 2 to 126
+     - 2 to 136
      - Slice row
      -
    * - ``u_slice1``
-     - 136 to 260
+     - 146 to 280
      - Slice row
      -
    * - Spine
-     - 260 to 302
-     - 0 to 113
+     - 280 to 322
+     - 0 to 121.2
      - Dispatcher, arbiter, register block, counters, tick generator, clock wrapper, spine stations
    * - ``u_slice2``
-     - 302 to 426
+     - 322 to 456
      - Slice row
      -
    * - ``u_slice3``
-     - 436 to 560
+     - 466 to 600
      - Slice row
      -
 
@@ -627,12 +629,47 @@ The spine's flip-flops on ``clk`` are spread over chains 0 to 15. No chain
 crosses between ``clk`` and ``clk_reg``. Clock gates take ``scan_en`` on
 their test enable.
 
+Outline at RTL freeze
+---------------------
+
+The sizes above are the plan's, from its cell estimates. Trial synthesis of
+the slice gave 22,505 cells at ``QUEUE_DEPTH`` 16, 24,867 at 20, 25,917 at 22
+and 27,496 at 24, so the depth is frozen at 22, nearest the planned 26,000
+cells. The frozen netlists and the outlines that 54% slice utilization gives
+are these (runs S4, T7 and the sign-off runs in Runs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Frozen figure
+   * - ``QUEUE_DEPTH``
+     - 22
+   * - Slice cells at synthesis
+     - 25,912 (8,779 flip-flops)
+   * - Top cells of its own at synthesis
+     - 12,023 (3,972 flip-flops), against the planned 14,000
+   * - Slice standard-cell area with scan flip-flops and taps
+     - 5,182 um2
+   * - Slice row area needed at 54%
+     - 5,182 / 0.54 = 9,596 um2
+   * - Slice outline
+     - 134 x 100 um (row area 9,584 um2, 54.1% at the floorplan)
+   * - Die
+     - 2 + 4 x 134 + 2 x 10 + 42 + 2 = 602 um by 10.53 + 100 + 10.7 = 121.2 um
+   * - Aspect ratio
+     - 602 / 121.2 = 4.97
+
+The slice is 8 um taller than planned so that the die keeps its 5:1 shape at
+the larger cell count. The spine keeps its planned 42 um for fewer top cells
+than planned, so it is less full (46.5% placed, 48.9% routed).
+
 Queue depth
 -----------
 
 ``QUEUE_DEPTH`` sets the depth of every ingress queue and of the event queue
-in a slice. It is planned at 16 and may be set from 8 to 24 after trial
-synthesis. It is the parameter that moves the block's size most, and it
+in a slice. It was planned at 16, may be set from 8 to 24 after trial synthesis, and
+is frozen at 22. It is the parameter that moves the block's size most, and it
 changes only how many descriptors and records the block absorbs in a burst
 before it lowers ``desc_ready``. It does not change throughput. The credit
 loop of an outer slice is eight cycles (four register stages each way

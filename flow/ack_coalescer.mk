@@ -67,3 +67,9 @@ test-check-floorplan:
 test-scan-sources: build/ack_coalescer/4_cts.odb
 	@$(call logged,build/ack_coalescer/tests/scan_sources_swapped.log,env $(ack_coalescer_ENV) \
 	  $(PNR_RUN) tests/cases/scan_sources_swapped.tcl)
+
+# Small picture of the routed top for the README, committed with this rule as its generator
+doc/images/ack_coalescer.png: build/ack_coalescer/6_final.odb flow/lib/picture.tcl
+	@mkdir -p $(@D)
+	@$(call logged,build/ack_coalescer/logs/doc_picture.log,env $(ack_coalescer_ENV) \
+	  DEF=build/ack_coalescer/6_final.def IMAGE=$@ IMAGE_WIDTH=1000 $(PICTURE_RUN) flow/lib/picture.tcl)

@@ -80,6 +80,66 @@ placer's final overflow and the DRC column is empty.
      -
      - 2,563
      - `Queue depth`_
+   * - B1
+     - ``ack_slice``, first full flow
+     - GDS
+     - +34.0
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 5,621
+     - `Slice clock tree and routing`_
+   * - B2
+     - ``ack_slice``, hold margin 10 ps
+     - GDS
+     - +22.8
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 5,716
+     - `Slice clock tree and routing`_
+   * - B3
+     - ``ack_slice``, setup margin 20 ps
+     - GDS
+     - +35.6
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 5,724
+     - `Slice clock tree and routing`_
+   * - B4
+     - ``ack_slice``, clock gates kept as synthesized
+     - GDS
+     - +38.7
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 5,865
+     - `Slice clock tree and routing`_
+   * - B5
+     - ``ack_slice``, hold ECO on the extracted layout
+     - GDS
+     - +38.7
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 5,921
+     - `Slice clock tree and routing`_
+   * - C1
+     - ``ack_coalescer`` on the views of B5
+     - GDS
+     - +70.9
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 2,741 of its own
+     - `Top clock tree and routing`_
 
 Slice placement
 ---------------
@@ -157,5 +217,78 @@ the placed slice.
   chain's first hop at -47.3 ps. Placing once, stitching and placing again for
   timing gave +48.3 ps.
 
-Not yet run: clock tree, hold repair, routing, IR drop, DRC and LVS at either
-level.
+Slice clock tree and routing
+----------------------------
+
+Slack in B1 to B5 is the flow's own figure after extraction, setup at SS and
+hold at FF. Every run routed with no global-route overflow and no router
+marker.
+
+The first tree hung each SRAM clock pin straight onto a leaf net, which made
+the SRAMs 29 to 41 ps late against their read-data flip-flops, with a 101 ps
+slew. Each SRAM now gets its own copy of that leaf's buffer, fed from the
+leaf's input and placed beside the clock pin, which gave 11 to 16 ps and
+47 ps of slew, and 2 to 5 ps in B5.
+
+Timed at the functional period, the chain that placement had built to the
+scan-enable pins missed setup by 491 ps. The flow leaves ``scan_en`` free in
+its own constraints, so setup repair made it a tree (436 buffers) and hold
+repair covers the shift paths. Sign-off holds ``scan_en`` by case analysis.
+
+The first final stage did not pass the extracted wires to the timer, which
+then read hold as -22 ps. With them it read +5.6 ps (B1), against 5.5 ps in
+the sign-off. Because flat timing reads hold a few ps worse than a block
+alone, the hold margin went to 10 ps (B2), and the setup margin to 20 ps
+(B3) to win back the setup that hold repair had cost.
+
+The tree builder had resized the 110 clock gates, and the equivalence check
+found no answer on the resized gates. Keeping them as synthesized (B4) cost
+hold buffers (4.1% to 6.8% of cell area) and about 25 ps of insertion delay.
+Hold then fell from 10.5 ps at global route to 6.9 ps once extracted, so a
+hold ECO on the extracted routed layout was added as a stage (B5), for
++10.9 ps in the flow and +9.8 ps in the sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks (B5)
+     - Insertion at SS (ps)
+     - Insertion at FF (ps)
+   * - Flip-flops
+     - 171.9 to 231.8
+     - 98.4 to 136.0
+   * - ``fakeram_256x64``
+     - 184.8 to 223.7
+     - 109.5 to 131.6
+   * - ``fakeram7_256x32``
+     - 190.7 to 226.6
+     - 114.2 to 134.5
+
+Top clock tree and routing
+--------------------------
+
+The tree builder's own tree for the top gave 269 to 561 ps of latency, 293 ps
+of skew and a 480 ps slew on one net, and setup missed by 1,120 ps. The top
+now builds its own trunk along the south corridor, with one driver for each
+slice clock pin, and balances the spine against the slices' insertion delay
+from their views. The trunk's buffers join the placement region under them,
+since a buffer outside every region was pushed 67 um away by legalization.
+
+Three further findings shaped C1. The fast corner had been timed with the
+slice's SS view (310 ps clock to output against 174 ps), so every stage now
+reads the FF view there. The slices came out 50 ps earlier on routed wires
+than on the placement estimate, so the delay chains are balanced on
+global-route parasitics. Repair against switching neighbours, which no limit
+asks for, added 6,943 buffers and overflowed global route (1,940), so it is
+off.
+
+The sign-off's port-register check failed while the ``clk_reg`` divider was
+clocked early (181 ps before the mean against 44 ps). The divider now sits
+25 ps ahead of the spine's mean, which makes ``clk_reg`` about 190 ps late and
+raised hold buffers from 1.2% to 4.25% of the top's cell area in that run.
+In C1 the figure is 2.6%.
+
+Slice clock pins are reached in 133.7 to 137.7 ps at SS and 85.5 to 89.0 ps at
+FF, inside the 200 ps budget. Flat insertion delay reaches 376.9 ps at SS on
+``clk`` and 594.6 ps on ``clk_reg``, and the flat skew is 47.3 ps on ``clk``
+(``make checks`` on B5 and C1).

@@ -10,6 +10,7 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 read_def $::env(DEF)
 
 # Draw cells and macros without the supply nets, which would hide them
-save_image -width 2400 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 2400}]
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Misc/Regions false} $::env(IMAGE)
 puts "picture: wrote $::env(IMAGE)"
