@@ -18,7 +18,7 @@ place: place-ack_slice place-ack_coalescer picture-ack_slice picture-ack_coalesc
 # Function checks of the sign-off on RTL and testbench
 .PHONY: function-%
 function-%:
-	signoff run signoff/$*.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/$*.function
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/$*.function
 
 # Constraint and tap checks of the sign-off on the placed layout
 .PHONY: early-%
@@ -38,11 +38,13 @@ ci:
 	$(MAKE) check-floorplan-ack_slice check-floorplan-ack_coalescer test-check-floorplan
 	@echo "ci: all checks passed"
 
-# Whole sign-off of both levels, then the own checks on the final layouts.
+# Whole sign-off of both levels, then the own checks on the final layouts. The top is made
+# in a second make call, which then takes its slice views from the routed slice.
 # Every part runs, and the target fails if any failed.
 .PHONY: signoff
 signoff:
-	$(MAKE) gds-ack_slice slice-views gds-ack_coalescer
+	$(MAKE) gds-ack_slice
+	$(MAKE) slice-views gds-ack_coalescer doc/images/ack_coalescer.png
 	@status=0; \
 	signoff run signoff/ack_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/ack_coalescer.toml -j $(SIGNOFF_JOBS) || status=1; \

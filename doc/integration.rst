@@ -139,3 +139,9 @@ The scan flip-flops have only an inverting output, and each of them passes
 the inverse of its scan input to the next one. A chain with an odd number of
 flip-flops therefore returns its input inverted, and a chain with an even
 number returns it unchanged.
+
+``scan_en`` reaches every scan flip-flop of the die through a buffer tree
+that the layout times for 6 ``clk`` cycles at the functional period
+(5.3 ns), which is shorter than the 10 ns period of shift mode. Hold
+``scan_en`` low in functional mode, and change it only with the clock at
+the shift period.
