@@ -177,7 +177,7 @@ set spine_cells [lmap inst [$block getInsts] {
 }]
 fence spine [list $spine_x0 $core_margin $spine_x1 [expr {$die_h - $core_margin}]] $spine_cells
 
-# Build the power grid: rails, M7 straps over the whole die, and the M8 and M9
+# Build the power grid: rails, M7 straps outside the slices, and the M8 and M9
 # mesh whose M9 straps are the supply pins
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -186,7 +186,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-foreach {layer straps} [list M7 $m7_straps M8 $m8_straps M9 $m9_straps] {
+
+# Centre the M7 straps on the spine, whose rails are fed from them alone. A strap that
+# lands on a slice edge is dropped, and a pitch that starts at the core edge left the
+# east 10 um of the spine's VDD rails fed from one end.
+lassign $m7_straps width pitch
+set step [expr {$pitch / 2}]
+set spine_start [expr {$spine_x0 + fmod($spine_x1 - $spine_x0, $step) / 2}]
+add_pdn_stripe -grid core -layer M7 -width $width -pitch $pitch \
+  -offset [expr {fmod($spine_start - $core_margin, $pitch)}]
+foreach {layer straps} [list M8 $m8_straps M9 $m9_straps] {
   lassign $straps width pitch
   add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset [expr {$pitch / 4}]
 }
@@ -196,8 +205,18 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Give each slice its own M7 straps, with the cluster in its middle halfway between
+# two of the regular ones. Offsets count from the slice's west edge.
 define_pdn_grid -name slices -macro -cells ack_slice -voltage_domains CORE
+lassign $slice_m7_straps width pitch
+add_pdn_stripe -grid slices -layer M7 -width $width -pitch $pitch \
+  -offset [expr {fmod($slice_w / 2 - $pitch / 4, $pitch / 2)}]
+lassign $slice_m7_cluster width pitch count
+add_pdn_stripe -grid slices -layer M7 -width $width -pitch $pitch -number_of_straps $count \
+  -offset [expr {$slice_w / 2 - ($count - 0.5) * $pitch / 2}]
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid slices -layers {M7 M8}
 pdngen
 
 # Place the pins

@@ -47,8 +47,14 @@ set supply_pin_layer M9
 # Power grid: rails, then width and pitch of the straps
 set rail_width 0.018
 set m7_straps {0.544 10.8}
-set m8_straps {1.6 21.6}
-set m9_straps {1.6 21.6}
+set m8_straps {1.6 5.4}
+set m9_straps {1.6 10.8}
+
+# M7 over each slice, which replaces the die's M7 there: straps at the die's pitch, and a
+# cluster of two straps a net over the middle. The IR analysis feeds a slice at its middle,
+# along its own M6 straps (1.3 ohm/um), so the cluster is what keeps that drop down.
+set slice_m7_straps {0.544 10.8}
+set slice_m7_cluster {0.544 1.6 2}
 
 # Scan: the clk_reg divider stays out, chain 16 takes the register domain
 set scan_exclude {u_clk_div.*}
