@@ -494,6 +494,8 @@ the first cycle after either reset ends is served normally: a register access
 accepted in the first ``clk_reg`` cycle after ``s_axi_aresetn`` rises sees the
 defaults, and ``desc_ready`` rises only once the block can take a descriptor.
 
+A core reset that falls during the state fill starts the fill again, and
+``desc_ready`` then rises within 300 cycles of the last rise of ``rst_n``.
 The counters read 0 after a core reset. The value in ``STATUS`` is 0 from the
 first ``clk_reg`` edge after ``rst_n`` falls until the fill has ended.
 
@@ -556,6 +558,6 @@ Its ports are registered on its side, and both of its links use credits.
      - 1, 8, 8
      - Scan enable and the slice's eight chains
 
-After its reset the slice accepts ``QUEUE_DEPTH`` descriptors per bank
+After its reset the slice accepts ``QUEUE_DEPTH`` (22) descriptors per bank
 without a credit having been returned, and the top may send ``EVT_DEPTH`` (8)
 records' worth of events before the first ``evt_credit``.

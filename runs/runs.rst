@@ -140,6 +140,26 @@ placer's final overflow and the DRC column is empty.
      - 0
      - 2,741 of its own
      - `Top clock tree and routing`_
+   * - C2
+     - ``ack_coalescer``, denser supply mesh
+     - GDS
+     - +90.2
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 2,741 of its own
+     - `Top supply mesh`_
+   * - SO1
+     - ``ack_slice``, whole sign-off of B5
+     - SIGNOFF PASS
+     - +45.1
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 5,921
+     - runs/signoff/ack_slice.txt
 
 Slice placement
 ---------------
@@ -292,3 +312,53 @@ Slice clock pins are reached in 133.7 to 137.7 ps at SS and 85.5 to 89.0 ps at
 FF, inside the 200 ps budget. Flat insertion delay reaches 376.9 ps at SS on
 ``clk`` and 594.6 ps on ``clk_reg``, and the flat skew is 47.3 ps on ``clk``
 (``make checks`` on B5 and C1).
+
+Top supply mesh
+---------------
+
+The first whole sign-off of the top (on C1) failed its IR drop check with
+3.48% on VDD and 3.34% on VSS, against the top's 2%. The sign-off feeds each
+slice at the middle of each of its M6 supply straps. The top's M7 straps
+(0.544 um at 10.8 um) did not land there, so the slice current ran along
+the slice's own 0.288 um M6 straps, about 1.3 ohm/um:
+
+::
+
+  M6,62.6400,61.6540,M6,69.0030,61.6540,2.061e-03
+  M6,69.0030,61.6540,M6,73.4400,61.6540,2.347e-03
+
+That 6.4 um stretch took about 17 mV of the 24.4 mV worst drop. The rest was
+in M7 and in M8, whose 21.6 um pitch carried up to 8.05 mA a strap.
+
+In C2 the M8 straps run at 5.4 um and the M9 straps at 10.8 um, and a macro
+grid puts M7 over each slice with its regular straps plus two straps a net
+at the slice's middle. The spine's M7 straps are centred on the spine, since
+a strap on the edge of ``u_slice2`` had been dropped and left 10 um of the
+spine's rails fed from one end (1.17% in an intermediate rebuild).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - C1
+     - C2
+   * - VDD drop
+     - 3.48% (24.4 mV)
+     - 0.70% (4.93 mV)
+   * - VSS drop
+     - 3.34% (23.4 mV)
+     - 0.61% (4.29 mV)
+   * - Peak current in M6, M7, M8
+     - 5.46, 5.40, 8.05 mA
+     - 2.60, 1.44, 2.43 mA
+   * - Setup and hold slack at sign-off
+     - +76.5 and +11.4 ps
+     - +96.8 and +6.9 ps
+
+The straps at the slice's middle serve the sign-off's model of the slice as
+a load at one point. A slice draws its current over its whole area, which
+the regular straps cover, so the drop in silicon would spread differently.
+The M9 pin count doubled (55 VDD and 56 VSS straps), which the package plan
+must allow for. An IR run made while the slice's sign-off folder was being
+rewritten counted the slices at 0 mW and still passed, with only a note; it
+was discarded and run again.

@@ -540,9 +540,12 @@ module ack_coalescer_tb;
   // Record link ready
   int rec_low_percent = 0;
   bit rec_hold_low = 0;
+  int rec_release = 0;
 
-  always @(negedge clk)
-    rec_ready = !rec_hold_low && !chance(rec_low_percent);
+  always @(negedge clk) begin
+    rec_ready = (!rec_hold_low || rec_release > 0) && !chance(rec_low_percent);
+    if (rec_release > 0) rec_release--;
+  end
 
   function automatic void send(desc_t d, int gap = 0);
     slot_t s;
@@ -1107,6 +1110,7 @@ module ack_coalescer_tb;
     longint taken;
     longint settled;
     int     waited;
+    int     steps;
     rec_hold_low = 1'b1;
     taken = desc_accepted;
     for (int i = 0; i < 100; i++)
@@ -1120,6 +1124,28 @@ module ack_coalescer_tb;
     else if (bank_held[lane] != bank_held[bank_lane])
       fail($sformatf("bank %0d took %0d descriptors with rec_ready low, bank %0d took %0d", lane, bank_held[lane],
                      bank_lane, bank_held[bank_lane]));
+
+    // Let the records out one at a time while the port keeps the bank full.
+    // Each record frees one update, so the oldest entry of the full ingress
+    // queue moves by one position per step and an entry that is written
+    // while it waits shows up in the records. The held count bounds the
+    // queue depth, so that many steps visit every position.
+    steps = bank_held[lane] < 8 ? 8 : int'(bank_held[lane]);
+    for (int i = 0; i < steps; i++)
+      send(make((64 + (100 + i) % 192) * 16 + lane, SEQ, 1'b1, 1'b0, pick(64, 1500)));
+    settled = desc_accepted;
+    for (int step = 0; step < steps; step++) begin
+      taken = desc_accepted;
+      rec_release = 1;
+      waited = 0;
+      while (desc_accepted == taken && waited < 64) begin
+        cycles(1);
+        waited++;
+      end
+      cycles(4);
+    end
+    say($sformatf("bank %0d: %0d records let out one at a time, %0d descriptors taken meanwhile", lane, steps,
+                  desc_accepted - settled));
 
     // release the records and let the bank empty
     rec_hold_low = 1'b0;
@@ -1229,6 +1255,8 @@ module ack_coalescer_tb;
     int group[3];
     int four[4];
     int kind;
+    int stretch;
+    int mates[12] = '{8'h61, 8'h62, 8'h63, 8'h64, 8'h65, 8'h66, 8'h67, 8'h70, 8'h40, 8'h80, 8'he0, 8'h20};
     configure(64, 2, 2, 0);
 
     say("back-to-back descriptors of one flow");
@@ -1279,6 +1307,26 @@ module ack_coalescer_tb;
       send(make(four[1], SEQ, 1'b0, 1'b0, pick(0, 500)), i < 300 ? 1 : 2);
     wait_sent();
 
+    // Runs at the bank's full rate hold the scanner back while descriptors
+    // find the flow due and arm it again. The timer operation then takes the
+    // first free cycle of a slower stretch and finds the flow not due. A
+    // nearby flow of the slice arms after each stretch, so that later slots
+    // name the flow's group as well.
+    say("one flow per bank at full rate with slower stretches");
+    change_period(24);
+    for (int lane = 0; lane < BANKS; lane++)
+      for (int block = 0; block < 8; block++) begin
+        stretch = pick(10, 50);
+        for (int i = 0; i < stretch; i++)
+          send(make(8'h60 * 16 + lane, SEQ, chance(4), 1'b0, pick(0, 1000)), 1);
+        stretch = pick(3, 10);
+        for (int i = 0; i < stretch; i++)
+          send(make(8'h60 * 16 + lane, SEQ, chance(4), 1'b0, pick(0, 1000)), pick(2, 3));
+        send(make(mates[block % 12] * 16 + (lane ^ 4 * (block % 4)), SEQ, 1'b0, 1'b0, pick(0, 1000)));
+      end
+    wait_sent();
+    change_period(64);
+
     say("four flows in turn with record stalls");
     rec_low_percent = 25;
     for (int i = 0; i < 1200; i++)
@@ -1300,6 +1348,7 @@ module ack_coalescer_tb;
   task automatic test_psn();
     int flow;
     bit [23:0] expected;
+    longint cnp_before[SLICES];
     configure(64, 3, 3, 0);
 
     say("PSN wrap");
@@ -1385,6 +1434,23 @@ module ack_coalescer_tb;
     configure(64, 3, 10, 0);
     send(make(12'h0d2, SEQ, 1'b1, 1'b1, 10));
     drain(4000);
+
+    // Counts from 32 up exercise the upper bits of the stored mark count.
+    // The flows take turns, so most updates read the count back from the
+    // bank, and every 25th round sends a burst of three to one flow.
+    say("ECN marks past 100 in one flow of every bank, CNP_THRESHOLD 100");
+    configure(64, 3, 100, 0);
+    for (int s = 0; s < SLICES; s++)
+      cnp_before[s] = model.count[s][KIND_CNP];
+    for (int i = 0; i < 210; i++)
+      for (int lane = 0; lane < BANKS; lane++)
+        repeat ((i % 25 == lane % 25) ? 3 : 1)
+          send(make(12'h0e0 + lane, SEQ, chance(2), i % 16 != 15, pick(0, 200)));
+    drain(4000);
+    for (int s = 0; s < SLICES; s++)
+      if (model.count[s][KIND_CNP] - cnp_before[s] < BANKS / SLICES)
+        fail($sformatf("slice %0d sent %0d CNPs, one per flow expected at CNP_THRESHOLD 100", s,
+                       model.count[s][KIND_CNP] - cnp_before[s]));
 
     say("mixed traffic with record stalls");
     configure(64, 3, 3, 8000);
@@ -1723,10 +1789,28 @@ module ack_coalescer_tb;
   // Core reset alone, at each cycle of an AXI4-Lite transfer
   task automatic test_reset_core();
     bit done;
+    int refills;
+    longint fill_length;
     configure(48, 8, 3, 20000);
     reset_traffic(50);
     cycles(600);
     for (int k = 0; k < 15; k++) begin
+
+      // Some resets come while every bank is busy. A record stall with every
+      // descriptor asking for a record stops the update pipelines with work
+      // in them, and descriptors offered in every cycle keep them moving.
+      if (k % 3 == 1) begin
+        pool_req = 100;
+        stream_rate = 100;
+        rec_hold_low = 1'b1;
+        cycles(200);
+        say("record stall with every descriptor asking for a record");
+      end else if (k % 3 == 2) begin
+        stream_rate = 100;
+        cycles(100);
+        say("descriptors offered in every cycle");
+      end
+
       if (!reg_edge) reg_cycle();
       say($sformatf("core reset %0d: rst_n falls %0d cycles into an AXI write and read (%s clk_reg phase)", k, k,
                     phase_name(k)));
@@ -1736,6 +1820,7 @@ module ack_coalescer_tb;
           cycles(k);
           rst_n = 1'b0;
           cycles(2);
+          rec_hold_low = 1'b0;
           hold_descriptor();
           while (rst_n === 1'b0 && cycle - core_reset_first < CORE_RESET_CYCLES - 1) cycles(1);
           rst_n = 1'b1;
@@ -1756,6 +1841,56 @@ module ack_coalescer_tb;
       reset_traffic(50);
       cycles(300 + pick(0, 200));
     end
+
+    // Two banks share a descriptor every cycle, so the update pipeline of
+    // each is busy in most cycles when rst_n falls. Every bank is in two
+    // pairs, and each descriptor asks for a record, so an update that
+    // outlives the reset shows as a record nobody owes.
+    refills = 0;
+    for (int first = 0; first < BANKS; first++) begin
+      fill_length = fill_done - core_reset_release;
+      pool.delete();
+      for (int i = 0; i < 64; i++) begin
+        pool.push_back((4 * i + 1) * 16 + first);
+        pool.push_back((4 * i + 2) * 16 + (first + 5) % BANKS);
+      end
+      pool_req = 100;
+      pool_ecn = 0;
+      pool_ahead = 0;
+      pool_behind = 0;
+      stream_rate = 100;
+      stream_mode = STREAM_POOL;
+      cycles(64 + pick(0, 7));
+      say($sformatf("core reset with banks %0d and %0d taking a descriptor every cycle", first,
+                    (first + 5) % BANKS));
+      rst_n = 1'b0;
+      cycles(2);
+      hold_descriptor();
+      while (cycle - core_reset_first < CORE_RESET_CYCLES - 1) cycles(1);
+      rst_n = 1'b1;
+
+      // Meet every second state fill with another reset, timed by the
+      // length of the last fill. The fill length is not a stated figure,
+      // so a fill that ends first is only counted.
+      if (first % 2) begin
+        cycles(pick(2, fill_length > 10 ? int'(fill_length) - 8 : 2));
+        if (fill_pending) begin
+          say("second core reset during the state fill");
+          refills++;
+          rst_n = 1'b0;
+          cycles(CORE_RESET_CYCLES);
+          rst_n = 1'b1;
+        end else begin
+          say("the state fill ended before the second core reset");
+        end
+      end
+      wait_fill();
+      check_held_descriptor();
+      cycles(100);
+    end
+    if (refills < BANKS / 4)
+      fail($sformatf("a second core reset met the state fill %0d times, at least %0d expected", refills,
+                     BANKS / 4));
     drain(8000);
     check_counters("core reset");
   endtask
@@ -2384,7 +2519,7 @@ module ack_coalescer_tb;
   task automatic run_test(string name);
     watchdog = name == "latency" ? 12000 : name == "axi" ? 20000 :
                name == "workload" || name == "stall" || name == "regs" || name == "reset_both" ? 40000 :
-               name == "bank" ? 120000 : name == "cases" ? 100000 : 30000;
+               name == "bank" ? 200000 : name == "cases" ? 100000 : name == "forward" ? 40000 : 30000;
     case (name)
       "workload": test_workload();
       "bank": test_bank();
