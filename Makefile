@@ -9,6 +9,9 @@ include scripts/checks.mk
 -include model/model.mk
 
 SIGNOFF_JOBS ?= 4
+
+# The flow exports LIBS to its tools, and the simulator's generated makefiles would link it
+SIGNOFF = env -u LIBS signoff
 LEVELS := ack_slice ack_coalescer
 
 # Placed databases and pictures of both levels
@@ -18,12 +21,12 @@ place: place-ack_slice place-ack_coalescer picture-ack_slice picture-ack_coalesc
 # Function checks of the sign-off on RTL and testbench
 .PHONY: function-%
 function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/$*.function
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/$*.function
 
 # Constraint and tap checks of the sign-off on the placed layout
 .PHONY: early-%
 early-%: build/%/3_1_gplace.odb
-	signoff run signoff/$*.toml --early build/$*/3_1_gplace.def -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/$*.toml --early build/$*/3_1_gplace.def -j $(SIGNOFF_JOBS)
 
 # Continuous integration
 .PHONY: ci
@@ -46,7 +49,7 @@ signoff:
 	$(MAKE) gds-ack_slice
 	$(MAKE) slice-views gds-ack_coalescer doc/images/ack_coalescer.png
 	@status=0; \
-	signoff run signoff/ack_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/ack_coalescer.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/ack_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/ack_coalescer.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) checks SLICE_STAGE=6_final TOP_STAGE=6_final || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: some part failed"; fi; exit $$status
