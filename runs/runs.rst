@@ -160,6 +160,16 @@ placer's final overflow and the DRC column is empty.
      - 0
      - 5,921
      - runs/signoff/ack_slice.txt
+   * - SO2
+     - ``ack_coalescer``, whole sign-off of C2
+     - SIGNOFF PASS
+     - +96.8
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 2,741 of its own
+     - runs/signoff/ack_coalescer.txt
 
 Slice placement
 ---------------

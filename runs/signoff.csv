@@ -5,18 +5,18 @@ ack_coalescer,bench_latency_slice1,12
 ack_coalescer,bench_latency_slice2,12
 ack_coalescer,bench_latency_slice3,14
 ack_coalescer,bench_spread_per_kcycle,1000
-ack_coalescer,cell_area_um2,2700.6
+ack_coalescer,cell_area_um2,2675.15
 ack_coalescer,core_area_um2,72199.6
 ack_coalescer,die_area_um2,72980.5
 ack_coalescer,excepted_endpoints,0
 ack_coalescer,exceptions,2
-ack_coalescer,hold_slack_ns,0.010814
+ack_coalescer,hold_slack_ns,0.006864
 ack_coalescer,period_ns,0.8889
-ack_coalescer,power_mw,199.075
-ack_coalescer,setup_slack_ns,0.06974
+ack_coalescer,power_mw,199.022
+ack_coalescer,setup_slack_ns,0.096821
 ack_coalescer,synth_cells,12380
 ack_coalescer,timed_endpoints,16934
-ack_coalescer,wire_length_um,238486
+ack_coalescer,wire_length_um,238470
 ack_slice,bench_bank_per_kcycle,499.7
 ack_slice,bench_latency_slice0,14
 ack_slice,bench_latency_slice1,12
