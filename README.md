@@ -18,9 +18,11 @@ The routed top, 602 x 121.2 um, drawn by `make doc/images/ack_coalescer.png`.
 
 Both levels pass the whole sign-off: `SIGNOFF PASS` on `ack_slice` (run
 SO1) and on `ack_coalescer` (run SO2), and the project's own checks pass on
-the routed layouts (`make checks`). The design is therefore signed off at its
-targets, with these open items, listed in [signoff/pending](signoff/pending)
-and [runs/runs.rst](runs/runs.rst):
+the routed layouts (`make checks`). These were separate runs on the same
+layouts. One `make signoff` from a clean checkout, which rebuilds every level
+and runs all of them together, has not been run yet, so the design is not
+yet signed off by that rule. Open items, listed in
+[signoff/pending](signoff/pending) and [runs/runs.rst](runs/runs.rst):
 
 - The equivalence tool of CI ends INCONCLUSIVE on the slice's placed netlist
   since the queue depth became 22; CI reports it as a listed miss. The
@@ -41,7 +43,7 @@ and [runs/runs.rst](runs/runs.rst):
 ## Targets and results
 
 Figures come from the whole sign-off runs of each level (SO1 for the slice,
-SO2 for the top) and from `make checks` on the routed layouts (C1 with B5),
+SO2 for the top) and from `make checks` on the routed layouts (B5 with C2),
 on the RTL and layouts of commit 23dce1d (SO1, and `make checks` with the top of SO2) and d4c3abf (SO2). SO2 ran from a clean clone of that commit, where the lock check found no locked folder to compare and printed N/A; CI runs the lock check. Runs are described in [runs/runs.rst](runs/runs.rst).
 
 | Target | Limit | Measured | Run |
