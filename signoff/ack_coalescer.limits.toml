@@ -69,3 +69,7 @@ min = 999.0
 [[goal]]
 figure = "bench_bank_per_kcycle"
 min = 499.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 72981.0
