@@ -91,9 +91,19 @@ module ack_event_queue
       evt_valid <= sent;
   end
 
+  // Read the head as an AND-OR over the entries, so that no pointer value
+  // indexes outside the array and the read is defined for every value
+  evt_t head;
+
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++)
+      head = head | ({$bits(evt_t){read_ptr == PTR_W'(i)}} & stored[i]);
+  end
+
   always_ff @(posedge clk) begin
     if (sent)
-      evt_data <= stored[read_ptr];
+      evt_data <= head;
   end
 
   // move the pointers

@@ -59,6 +59,12 @@ module ack_ingress_queue
   end
 
   assign head_valid = count != '0;
-  assign head_data = stored[read_ptr];
+  // Read the head as an AND-OR over the entries, so that no pointer value
+  // indexes outside the array and the read is defined for every value
+  always_comb begin
+    head_data = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++)
+      head_data = head_data | ({$bits(arrival_t){read_ptr == PTR_W'(i)}} & stored[i]);
+  end
 
 endmodule
