@@ -59,7 +59,30 @@ foreach inst [$block getInsts] {
     error "scan_stitch: [$inst getName] is not placed"
   }
   set box [$inst getBBox]
-  lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set clock_net [[$inst findITerm CLK] getNet]
+  set clock [expr {$clock_net eq "NULL" ? "" : [$clock_net getName]}]
+  lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $clock]
+}
+
+# Keep the flops of one clock gate together along a half stripe, ordered by
+# the middle of each gate's group, because a hop between two gates' branches
+# carries the variation of both branches into its hold check and took a hold
+# buffer on most such hops.
+proc by_clock_gate {items decreasing} {
+  set groups {}
+  foreach item $items { dict lappend groups [lindex $item 3] $item }
+  set order {}
+  dict for {clock members} $groups {
+    set sum 0
+    foreach item $members { incr sum [lindex $item 2] }
+    lappend order [list $clock [expr {double($sum) / [llength $members]}]]
+  }
+  set flag [expr {$decreasing ? "-decreasing" : "-increasing"}]
+  set chain {}
+  foreach group [lsort -real $flag -index 1 $order] {
+    lappend chain {*}[lsort -integer $flag -index 2 [dict get $groups [lindex $group 0]]]
+  }
+  return $chain
 }
 if {[llength $flops] < $count} {
   error "scan_stitch: [llength $flops] scan flops for $count chains"
@@ -84,8 +107,8 @@ for {set k 0} {$k < $count} {incr k} {
   set last [expr {($k + 1) * $total / $count - 1}]
   set stripe [lrange $flops $first $last]
   set half [expr {[llength $stripe] / 2}]
-  set north [lsort -integer -index 2 [lrange $stripe 0 [expr {$half - 1}]]]
-  set south [lsort -integer -decreasing -index 2 [lrange $stripe $half end]]
+  set north [by_clock_gate [lrange $stripe 0 [expr {$half - 1}]] 0]
+  set south [by_clock_gate [lrange $stripe $half end] 1]
   set chain [concat $north $south]
 
   set index [lindex $pins $k 0]
