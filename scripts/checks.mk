@@ -16,7 +16,7 @@ CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) LIBS="$(LIBS)" MACRO
 checked = mkdir -p $(dir $(1)) && { { $(2); } 2>&1; echo $$? > $(1).rc; } | grep -v '^read ' | tee $(1); \
   test "$$(cat $(1).rc)" = 0
 
-.PHONY: check-views check-flat check-clocks check-targets check-scan check-reset test-checks checks
+.PHONY: check-views check-flat check-budgets check-clocks check-targets check-scan check-reset test-checks checks
 
 # Netlist and parasitics of each level's stage
 check-views:
@@ -55,6 +55,10 @@ check-flat: check-views
 CLOCK_SESSIONS := $(FLAT_SESSIONS) func_TT shift_TT
 check-clocks: check-views
 	$(call flat_sessions,clocks,$(CLOCK_SESSIONS))
+
+# Top-side share of each slice port group: setup at SS and hold at FF in both modes
+check-budgets: check-views
+	$(call flat_sessions,budgets,$(FLAT_SESSIONS))
 
 # SLVT share, hold cells, slice utilization and channel widths
 # The specification sets slice utilization at RTL freeze, so it is read after global
@@ -116,7 +120,7 @@ check-reset: $(CHECKS_DIR)/cells/kit_cells.v
 	@$(call checked,$(RESET_DIR)/netlist.log,$(call simulate,$(RESET_DIR)/netlist.f,reset_tb,$(RESET_SEED)))
 
 checks:
-	$(MAKE) -k check-flat check-clocks check-targets check-scan check-reset
+	$(MAKE) -k check-flat check-budgets check-clocks check-targets check-scan check-reset
 
 # Each check on a bad input, which it must fail
 TEST_DIR := $(CHECKS_DIR)/tests

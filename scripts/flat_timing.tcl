@@ -9,7 +9,7 @@ set views [setting CHECK_VIEWS]
 set mode [setting FLAT_MODE]
 set corner [setting FLAT_CORNER]
 set report [setting FLAT_REPORT timing]
-if {$report ni {timing clocks}} { error "flat_timing: FLAT_REPORT is $report, not timing or clocks" }
+if {$report ni {timing clocks budgets}} { error "flat_timing: FLAT_REPORT is $report, not timing, clocks or budgets" }
 set results [setting FLAT_RESULTS]
 set sdc [setting FLAT_SDC constraints/ack_coalescer_$mode.sdc]
 set spef_dir [setting FLAT_SPEF_DIR $views]
@@ -223,6 +223,98 @@ if {$report eq "clocks"} {
   }
 }
 
+
+# Top-side share of each slice port group. An input's share is its arrival at
+# the first slice pin, an output's is the time from its last slice pin to the
+# capture, both counted from the mean clock arrival at that slice's registers,
+# as the slice constraints count their budgets.
+if {$report eq "budgets"} {
+  set text [read [set file [open $sdc]]]
+  close $file
+  if {![regexp {set_clock_uncertainty -setup ([0-9.]+)} $text -> setup_uncertainty] ||
+      ![regexp {set_clock_uncertainty -hold ([0-9.]+)} $text -> hold_uncertainty]} {
+    error "flat_timing: no setup and hold uncertainty in [file tail $sdc]"
+  }
+  set period [get_property [get_clocks clk] period]
+  if {$mode eq "func"} {
+    set groups {
+      desc_in {desc_valid desc_data[*]} desc_out {desc_credit[*] desc_open}
+      evt_in {evt_credit} evt_out {evt_valid evt_data[*]}
+      cfg_in {cfg_ack_delay[*] cfg_cnp_threshold[*] cfg_byte_threshold[*]}
+      tick_in {tick} rst_n_in {rst_n}
+    }
+  } else {
+    set groups {scan_in {scan_in[*]} scan_out {scan_out[*]}}
+  }
+  set check [expr {$corner eq "SS" ? "max" : "min"}]
+  set table [file rootname $results].budgets.rpt
+  set channel [open $table w]
+  puts $channel "group check instance share_ps slack_ps start end"
+  set shares {}
+  foreach instance $slices {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins -rise_clock clk -edge_triggered] {
+      set name [get_full_name $pin]
+      if {![string match $instance/* $name]} continue
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $cell is_macro]} continue
+      if {[string match ICG* [get_property [get_lib_cells -of_objects $cell] name]]} continue
+      with_output_to_variable arrival { report_arrival -digits 3 $pin }
+      if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $arrival -> early late]} {
+        set total [expr {$total + ($early + $late) / 2}]
+        incr count
+      }
+    }
+    if {!$count} { error "flat_timing: no clock arrival at the registers of $instance" }
+    set mean [expr {$total / $count}]
+    puts [format "flat_timing: %s mean clock arrival %.1f ps over %d registers" $instance $mean $count]
+    foreach {group ports} $groups {
+      set pins {}
+      foreach port $ports { lappend pins {*}[get_pins -quiet $instance/$port] }
+      if {![llength $pins]} { error "flat_timing: no pins $ports on $instance" }
+      set ends [find_timing_paths -through $pins -path_delay $check -group_path_count 1]
+      if {![llength $ends]} { error "flat_timing: no $check path through $group of $instance" }
+      set end [lindex $ends 0]
+      set inside {}
+      foreach point [get_property $end points] {
+        set name [get_full_name [get_property $point pin]]
+        if {[string match $instance/* $name]} { lappend inside [get_property $point arrival] }
+      }
+      if {![llength $inside]} { error "flat_timing: the worst path through $group of $instance stays outside it" }
+      set points [get_property $end points]
+      set last [lindex $points end]
+      if {[string match *_in $group]} {
+        set share [expr {[lindex $inside 0] - $mean}]
+      } elseif {$check eq "max"} {
+        set outside [expr {[get_property $last arrival] - [lindex $inside end]}]
+        set share [expr {$period - $setup_uncertainty - ([get_property $last required] - $outside - $mean)}]
+      } else {
+        set outside [expr {[get_property $last arrival] - [lindex $inside end]}]
+        set share [expr {$hold_uncertainty - ([get_property $last required] - $outside - $mean)}]
+      }
+      set slack [get_property $end slack]
+      puts $channel [format "%s %s %s %.1f %.1f %s %s" $group $check $instance $share $slack \
+        [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+      dict lappend shares $group [list $share $slack $instance]
+    }
+  }
+  close $channel
+
+  # Keep the worst slice for each group: the largest setup share, the least hold slack
+  foreach {group ports} $groups {
+    set items [dict get $shares $group]
+    if {$check eq "max"} {
+      set item [lindex [lsort -real -decreasing -index 0 $items] 0]
+    } else {
+      set item [lindex [lsort -real -increasing -index 1 $items] 0]
+    }
+    lassign $item share slack instance
+    set name [expr {$check eq "max" ? "share" : "hold"}]
+    row "${group}_$name" [format "%.1f share, %.1f slack, %s" $share $slack $instance] "slack >= 0" [expr {$slack >= 0}]
+  }
+  puts "flat_timing: top-side shares by slice in $table"
+}
 
 # Print and keep the rows
 set channel [open $results w]
