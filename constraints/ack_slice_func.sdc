@@ -28,28 +28,38 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# Budgets come from the flat timing of the routed levels: the top-side share
+# of each group's worst path plus 50 ps for setup, and its earliest arrival or
+# hold need less 20 ps for hold, in steps of 10 ps.
+
 # Descriptor link
 set desc_in [get_ports {desc_valid desc_data[*]}]
 set desc_out [get_ports {desc_credit[*] desc_open}]
-set_input_delay {*}$outside -max 450 $desc_in
+set_input_delay {*}$outside -max 320 $desc_in
 set_input_delay {*}$outside -min 0 $desc_in
-set_output_delay {*}$outside -max 450 $desc_out
-set_output_delay {*}$outside -min 0 $desc_out
+set_output_delay {*}$outside -max 170 $desc_out
+set_output_delay {*}$outside -min -30 $desc_out
 
 # Event link
 set evt_in [get_ports evt_credit]
 set evt_out [get_ports {evt_valid evt_data[*]}]
-set_input_delay {*}$outside -max 450 $evt_in
-set_input_delay {*}$outside -min 0 $evt_in
-set_output_delay {*}$outside -max 450 $evt_out
-set_output_delay {*}$outside -min 0 $evt_out
+set_input_delay {*}$outside -max 410 $evt_in
+set_input_delay {*}$outside -min 70 $evt_in
+set_output_delay {*}$outside -max 270 $evt_out
+set_output_delay {*}$outside -min -40 $evt_out
 
-# Configuration, tick and reset
-set control_in [get_ports {cfg_ack_delay[*] cfg_cnp_threshold[*] cfg_byte_threshold[*] tick rst_n}]
-set_input_delay {*}$outside -max 450 $control_in
-set_input_delay {*}$outside -min 0 $control_in
+# Configuration
+set cfg_in [get_ports {cfg_ack_delay[*] cfg_cnp_threshold[*] cfg_byte_threshold[*]}]
+set_input_delay {*}$outside -max 430 $cfg_in
+set_input_delay {*}$outside -min 0 $cfg_in
 
-# Scan
+# Tick and reset
+set_input_delay {*}$outside -max 370 [get_ports tick]
+set_input_delay {*}$outside -min 30 [get_ports tick]
+set_input_delay {*}$outside -max 360 [get_ports rst_n]
+set_input_delay {*}$outside -min 60 [get_ports rst_n]
+
+# Scan, which has no path in this mode because scan_en is held low
 set scan_ins [get_ports {scan_en scan_in[*]}]
 set scan_outs [get_ports {scan_out[*]}]
 set_input_delay {*}$outside -max 450 $scan_ins

@@ -24,20 +24,20 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# Port budgets, half the shift period, against the mean clock arrival
+# Port budgets against the mean clock arrival. The scan chains take the top-side
+# share from flat timing plus 50 ps, and less 20 ps for hold. The functional
+# ports keep half the shift period.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Scan chains
-set scan_ins [get_ports {scan_en scan_in[*]}]
-set scan_outs [get_ports {scan_out[*]}]
-set_input_delay {*}$outside -max 5000 $scan_ins
-set_input_delay {*}$outside -min 0 $scan_ins
-set_output_delay {*}$outside -max 5000 $scan_outs
-set_output_delay {*}$outside -min 0 $scan_outs
+set_input_delay {*}$outside -max 5180 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min -10 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 400 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min -10 [get_ports {scan_out[*]}]
 
-# Functional ports
-set func_in [get_ports {desc_valid desc_data[*] evt_credit cfg_ack_delay[*] cfg_cnp_threshold[*] cfg_byte_threshold[*] tick rst_n}]
+# Functional ports and the scan enable
+set func_in [get_ports {scan_en desc_valid desc_data[*] evt_credit cfg_ack_delay[*] cfg_cnp_threshold[*] cfg_byte_threshold[*] tick rst_n}]
 set func_out [get_ports {desc_credit[*] desc_open evt_valid evt_data[*]}]
 set_input_delay {*}$outside -max 5000 $func_in
 set_input_delay {*}$outside -min 0 $func_in

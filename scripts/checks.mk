@@ -132,6 +132,10 @@ test-checks: check-views $(CHECKS_DIR)/cells/kit_cells.v
 	@$(call expect_failure,flat_timing,$(TEST_DIR)/flat.log,^setup_wns_ps .* FAIL$$,env $(CHECK_ENV) FLAT_REPORT=timing \
 	  FLAT_MODE=func FLAT_CORNER=SS FLAT_SDC=$(TEST_DIR)/fast_clock.sdc FLAT_RESULTS=$(TEST_DIR)/flat.rows \
 	  $(PNR_RUN) scripts/flat_timing.tcl)
+	@echo "test-checks: port-group budgets against a 400 ps clock"
+	@$(call expect_failure,flat_budgets,$(TEST_DIR)/budgets.log,^desc_in_share .* FAIL$$,env $(CHECK_ENV) FLAT_REPORT=budgets \
+	  FLAT_MODE=func FLAT_CORNER=SS FLAT_SDC=$(TEST_DIR)/fast_clock.sdc FLAT_RESULTS=$(TEST_DIR)/budgets.rows \
+	  $(PNR_RUN) scripts/flat_timing.tcl)
 	@echo "test-checks: flat timing without parasitics"
 	@mkdir -p $(TEST_DIR)/no_parasitics
 	@$(call expect_failure,flat_timing,$(TEST_DIR)/flat_spef.log,cannot read .*parasitics,env $(CHECK_ENV) \

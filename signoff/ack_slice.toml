@@ -14,9 +14,51 @@ sdc = ["constraints/ack_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/ack_slice_shift.sdc"]
 
-# Slice port budgets, against the mean clock arrival at the port registers
+# Slice port budgets, against the mean clock arrival at the port registers.
+# The first entry of each mode is the loosest; the groups tighten it.
 [[timing.port]]
 name = ["*"]
+modes = ["func"]
+input_ns = [0.07, 0.32]
+output_ns = [0.0, 0.17]
+
+[[timing.port]]
+name = ["desc_valid", "desc_data*"]
+modes = ["func"]
+input_ns = [0.0, 0.32]
+
+[[timing.port]]
+name = ["desc_credit*", "desc_open"]
+modes = ["func"]
+output_ns = [-0.03, 0.17]
+
+[[timing.port]]
+name = ["evt_credit"]
+modes = ["func"]
+input_ns = [0.07, 0.41]
+
+[[timing.port]]
+name = ["evt_valid", "evt_data*"]
+modes = ["func"]
+output_ns = [-0.04, 0.27]
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["func"]
+input_ns = [0.0, 0.43]
+
+[[timing.port]]
+name = ["tick"]
+modes = ["func"]
+input_ns = [0.03, 0.37]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.06, 0.36]
+
+[[timing.port]]
+name = ["scan_*"]
 modes = ["func"]
 input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.45]
@@ -25,6 +67,21 @@ output_ns = [0.0, 0.45]
 name = ["*"]
 modes = ["shift"]
 input_pct = [0.0, 50.0]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [-0.01, 5.18]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [-0.01, 0.40]
+
+[[timing.port]]
+name = ["desc_credit*", "desc_open", "evt_valid", "evt_data*"]
+modes = ["shift"]
 output_pct = [0.0, 50.0]
 
 [[timing.port]]
