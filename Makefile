@@ -28,27 +28,26 @@ function-%:
 early-%: build/%/3_1_gplace.odb
 	$(SIGNOFF) run signoff/$*.toml --early build/$*/3_1_gplace.def -j $(SIGNOFF_JOBS)
 
-# Continuous integration
-.PHONY: ci
+# Continuous integration. The function checks and the layouts run side by side,
+# each at its own pinned thread count.
+.PHONY: ci ci-layout
 ci:
-	@echo "ci: function checks"
-	$(MAKE) function-ack_slice function-ack_coalescer
-	@echo "ci: slice and top through global placement, with equivalence"
-	$(MAKE) -k ci-ack_slice ci-ack_coalescer || true
-	@for level in $(LEVELS); do \
-	  test -f build/$$level/3_1_gplace.odb || { echo "ci: $$level was not placed"; exit 1; }; \
-	  test $$(ls build/$$level/modes/*.pass 2>/dev/null | wc -l) -eq 2 || { echo "ci: $$level constraints failed"; exit 1; }; \
-	done
-	@test -f build/ack_coalescer/equiv.pass || { echo "ci: top equivalence not proved"; exit 1; }
-	@if [ -f build/ack_slice/equiv.pass ]; then echo "ci: slice equivalence proved"; \
-	elif grep -q '^equiv_gplace_slice ' signoff/pending; then \
-	  echo "ci: slice equivalence not proved, a listed miss in signoff/pending"; \
-	else echo "ci: slice equivalence not proved"; exit 1; fi
+	@echo "ci: function checks of both levels, and both levels through global placement with equivalence"
+	$(MAKE) -j 3 function-ack_slice function-ack_coalescer ci-layout
 	@echo "ci: early sign-off of both levels"
-	$(MAKE) early-ack_slice early-ack_coalescer
+	$(MAKE) -j 2 early-ack_slice early-ack_coalescer
 	@echo "ci: floorplan and scan targets"
 	$(MAKE) check-floorplan-ack_slice check-floorplan-ack_coalescer test-check-floorplan
 	@echo "ci: all checks passed"
+
+ci-layout:
+	$(MAKE) ci-ack_slice ci-ack_coalescer
+	@for level in $(LEVELS); do \
+	  test -f build/$$level/3_1_gplace.odb || { echo "ci: $$level was not placed"; exit 1; }; \
+	  test $$(ls build/$$level/modes/*.pass 2>/dev/null | wc -l) -eq 2 || { echo "ci: $$level constraints failed"; exit 1; }; \
+	  test -f build/$$level/equiv.pass || { echo "ci: $$level equivalence not proved"; exit 1; }; \
+	done
+	@echo "ci: both levels placed, constrained and proved equal to the RTL"
 
 # Whole sign-off of both levels, then the own checks on the final layouts. The top is made
 # in a second make call, which then takes its slice views from the routed slice.
