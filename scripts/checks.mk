@@ -59,6 +59,12 @@ check-clocks: check-views
 # Top-side share of each slice port group: setup at SS and hold at FF in both modes
 check-budgets: check-views
 	$(call flat_sessions,budgets,$(FLAT_SESSIONS))
+	@status=0; for session in $(FLAT_SESSIONS); do \
+	  echo "checks: slice port groups alone, mode $${session%_*}, corner $${session#*_}"; \
+	  $(call checked,$(CHECK_VIEWS)/logs/slice_ports_$$session.log,env $(CHECK_ENV) MACRO_LIBS="$(SRAM_LIBS)" \
+	    FLAT_MODE=$${session%_*} FLAT_CORNER=$${session#*_} FLAT_RESULTS=$(CHECK_VIEWS)/slice_ports_$$session.rows \
+	    $(PNR_RUN) scripts/slice_ports.tcl) || status=1; \
+	done; exit $$status
 
 # SLVT share, hold cells, slice utilization and channel widths
 # The specification sets slice utilization at RTL freeze, so it is read after global
@@ -136,6 +142,12 @@ test-checks: check-views $(CHECKS_DIR)/cells/kit_cells.v
 	@$(call expect_failure,flat_budgets,$(TEST_DIR)/budgets.log,^desc_in_share .* FAIL$$,env $(CHECK_ENV) FLAT_REPORT=budgets \
 	  FLAT_MODE=func FLAT_CORNER=SS FLAT_SDC=$(TEST_DIR)/fast_clock.sdc FLAT_RESULTS=$(TEST_DIR)/budgets.rows \
 	  $(PNR_RUN) scripts/flat_timing.tcl)
+	@echo "test-checks: slice port groups against a 400 ps clock"
+	@sed 's/-period 888.9 /-period 400 /' constraints/ack_slice_func.sdc > $(TEST_DIR)/slice_fast_clock.sdc
+	@grep -q -- '-period 400 ' $(TEST_DIR)/slice_fast_clock.sdc
+	@$(call expect_failure,slice_ports,$(TEST_DIR)/slice_ports.log,^cfg_in .* FAIL$$,env $(CHECK_ENV) MACRO_LIBS="$(SRAM_LIBS)" \
+	  FLAT_MODE=func FLAT_CORNER=SS FLAT_SDC=$(TEST_DIR)/slice_fast_clock.sdc FLAT_RESULTS=$(TEST_DIR)/slice_ports.rows \
+	  $(PNR_RUN) scripts/slice_ports.tcl)
 	@echo "test-checks: flat timing without parasitics"
 	@mkdir -p $(TEST_DIR)/no_parasitics
 	@$(call expect_failure,flat_timing,$(TEST_DIR)/flat_spef.log,cannot read .*parasitics,env $(CHECK_ENV) \
@@ -178,3 +190,9 @@ test-checks: check-views $(CHECKS_DIR)/cells/kit_cells.v
 expect_failure = if { $(4); } > $(2) 2>&1; then echo "test-checks: $(1) passed a bad input, see $(2)"; exit 1; fi; \
   grep -E '$(3)' $(2) || { echo "test-checks: $(1) failed, but not with '$(3)', see $(2)"; exit 1; }; \
   echo "test-checks: $(1) failed as expected"
+
+# Budget and clock tables of the Integration notes, from the flat checks of the final layouts
+DOC_RUN ?= local
+.PHONY: doc-tables
+doc-tables:
+	@python3 scripts/doc_tables.py --views $(CHECK_VIEWS) --run $(DOC_RUN) --out doc/generated
