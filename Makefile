@@ -6,6 +6,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/ack_coalescer.mk
 include scripts/checks.mk
+include flow/handoff.mk
 -include model/model.mk
 
 SIGNOFF_JOBS ?= 4

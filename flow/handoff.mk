@@ -1,0 +1,205 @@
+# Hand-off views
+# Include after flow/ack_coalescer.mk and scripts/checks.mk.
+
+HANDOFF_DIR := $(BUILD_ROOT)/handoff
+HANDOFF_WORK := $(BUILD_ROOT)/hoh
+HANDOFF_RUN ?= local
+HANDOFF_CPUS ?= 0-$(shell echo $$(( $(THREADS) - 1 )))
+HANDOFF_PNR = taskset -c $(HANDOFF_CPUS) $(PNR_RUN)
+HANDOFF_SLICE := $(HANDOFF_DIR)/ack_slice
+HANDOFF_TOP := $(HANDOFF_DIR)/ack_coalescer
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+HANDOFF_SDCS := $(foreach level,ack_slice ack_coalescer,$(foreach mode,$(HANDOFF_MODES),constraints/$(level)_$(mode).sdc))
+
+# Flat timing summary, port budgets, clock tables and targets of the routed levels
+HANDOFF_CHECKS ?= $(CHECKS_DIR)/slice_6_final.top_6_final
+HANDOFF_REPORTS ?= $(addprefix $(HANDOFF_CHECKS)/,$(foreach session,$(FLAT_SESSIONS),timing_$(session).rows \
+    budgets_$(session).rows budgets_$(session).budgets.rpt) \
+  $(foreach session,$(CLOCK_SESSIONS),clocks_$(session).rows clocks_$(session).table.rpt) targets.rows)
+
+# Sign-off records whose input hashes the hand-off must match
+HANDOFF_SIGNOFF ?= $(BUILD_ROOT)/signoff/ack_slice/report.json $(BUILD_ROOT)/signoff/ack_coalescer/report.json
+
+# Files taken as they are, as SOURCE,DESTINATION,STAGE
+SLICE_VIEW_COPIES := $(SLICE_VIEWS)/ack_slice.lef,$(HANDOFF_SLICE)/ack_slice.lef,views_SS \
+  $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_VIEWS)/ack_slice_$(corner).lib,$(HANDOFF_SLICE)/ack_slice_$(corner).lib,views_$(corner) \
+    $(SLICE_VIEWS)/ack_slice_$(corner).spef,$(HANDOFF_SLICE)/ack_slice_$(corner).spef,views_$(corner))
+HANDOFF_COPIES := $(foreach level,ack_slice ack_coalescer, \
+    $(BUILD_ROOT)/$(level)/6_final.gds,$(HANDOFF_DIR)/$(level)/$(level).gds,6_final \
+    $(BUILD_ROOT)/$(level)/6_final.v,$(HANDOFF_DIR)/$(level)/$(level).v,6_final) \
+  $(SLICE_VIEW_COPIES) \
+  $(foreach report,$(HANDOFF_REPORTS),$(report),$(HANDOFF_TOP)/reports/$(notdir $(report)),checks_6_final)
+
+# Files written here, as DESTINATION,STAGE
+HANDOFF_WRITTEN := $(HANDOFF_TOP)/ack_coalescer.lef,handoff_SS \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/ack_coalescer_$(corner).lib,handoff_$(corner) \
+    $(HANDOFF_TOP)/ack_coalescer_$(corner).spef,handoff_$(corner)) \
+  $(foreach level,ack_slice ack_coalescer,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(level)/$(level)_$(mode).sdc,handoff))
+
+handoff_comma := ,
+handoff_field = $(word $(2),$(subst $(handoff_comma), ,$(1)))
+HANDOFF_FILES := $(foreach item,$(HANDOFF_COPIES),$(call handoff_field,$(item),2)) $(foreach item,$(HANDOFF_WRITTEN),$(call handoff_field,$(item),1))
+HANDOFF_INPUTS := $(foreach level,ack_slice ack_coalescer,$(addprefix $(BUILD_ROOT)/$(level)/6_final.,odb def gds v)) \
+  $(foreach item,$(HANDOFF_COPIES),$(call handoff_field,$(item),1)) $(HANDOFF_SIGNOFF) \
+  $(BUILD_ROOT)/ack_coalescer/stamps/synth $(BUILD_ROOT)/ack_coalescer/stamps/floorplan
+
+.PHONY: handoff handoff-inputs handoff-signed test-handoff
+handoff: $(HANDOFF_DIR)/MANIFEST.csv
+	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF_DIR), listed in $<"
+
+# Check the inputs up front. The flow's own files are never prerequisites, so no flow stage reruns.
+handoff_missing = missing=0; for file in $(1); do \
+  test -s $$file || { echo "handoff: missing $$file"; missing=1; }; \
+  done; test $$missing = 0
+
+handoff-inputs:
+	@rm -f $(HANDOFF_DIR)/MANIFEST.csv
+	@echo "handoff: checking $(words $(HANDOFF_INPUTS)) inputs"
+	@$(call handoff_missing,$(HANDOFF_INPUTS)) || \
+	  { echo "handoff: FAIL, make the routed levels, the slice views, make checks and the sign-off first"; exit 1; }
+
+# Copy a file only when its content changed: $(call handoff_copy,SOURCE,DESTINATION)
+define handoff_copy
+$(2): FORCE | handoff-inputs
+	@mkdir -p $$(@D)
+	@if cmp -s $(1) $$@; then echo "handoff: $$@ unchanged"; else cp $(1) $$@.part && mv $$@.part $$@ && echo "handoff: copied $(1)"; fi
+endef
+$(foreach item,$(HANDOFF_COPIES),$(eval $(call handoff_copy,$(call handoff_field,$(item),1),$(call handoff_field,$(item),2))))
+
+# The slice views must be those that the top was synthesized, placed and signed off with, and
+# the GDS and the committed constraints those that were signed off.
+# The top's synthesis and floorplan stamps are rebuilt here from the same files and settings
+# as in flow/flow.mk, so they must be edited together.
+$(HANDOFF_WORK)/stamps/top_synth: FORCE | handoff-inputs
+	@$(call stamp,$(ack_coalescer_RTL) $(ack_coalescer_SDC) tools/synth.tcl $(ack_coalescer_MACRO_LIBS),$(LIBS) $(ack_coalescer_MACRO_LIBS) $(SYNTH_DONT_USE))
+
+$(HANDOFF_WORK)/stamps/top_floorplan: FORCE | handoff-inputs
+	@$(call stamp,$(ack_coalescer_DIR)/1_synth.v $(ack_coalescer_SDC) flow/lib/common.tcl flow/ack_coalescer/setup.tcl \
+	  flow/ack_coalescer/floorplan.tcl scripts/scan_swap.tcl $(ack_coalescer_MACRO_LEFS) $(ack_coalescer_PLACE_SCRIPTS),$(LIBS) $(ack_coalescer_MACRO_LEFS) $(DONT_USE))
+
+handoff-signed: $(HANDOFF_WORK)/stamps/top_synth $(HANDOFF_WORK)/stamps/top_floorplan \
+    $(foreach item,$(HANDOFF_COPIES),$(call handoff_field,$(item),2))
+	@echo "handoff: comparing the slice views, GDS and constraints with what the flow and sign-off read"
+	@for stage in synth floorplan; do \
+	  cmp -s $(HANDOFF_WORK)/stamps/top_$$stage $(ack_coalescer_DIR)/stamps/$$stage || \
+	    { echo "handoff: FAIL, the top's $$stage stamp does not match the present slice views and top inputs"; exit 1; }; \
+	  echo "handoff: top $$stage stamp matches"; \
+	done
+	@python3 flow/handoff/signed_inputs.py $(HANDOFF_SIGNOFF) -- \
+	  $(foreach item,$(HANDOFF_COPIES),$(call handoff_field,$(item),1)=$(call handoff_field,$(item),2)) $(addsuffix =,$(HANDOFF_SDCS)) \
+	  --required $(SLICE_VIEWS)/ack_slice.lef $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_VIEWS)/ack_slice_$(corner).lib) \
+	    $(BUILD_ROOT)/ack_slice/6_final.gds $(BUILD_ROOT)/ack_coalescer/6_final.gds $(HANDOFF_SDCS)
+
+# The flow's GDS already holds the kit cells, and the top's the slice's, so it is copied as it is
+handoff_check_gds = taskset -c $(HANDOFF_CPUS) env $(GDS_RUN) -rd gds_file=$(1) -rd top_name=$(2) \
+  -rd black_boxes="$(ack_slice_MACROS)" -rd part_gds=$(3) -r flow/handoff/check_gds.py
+
+$(HANDOFF_WORK)/stamps/gds: $(HANDOFF_SLICE)/ack_slice.gds $(HANDOFF_TOP)/ack_coalescer.gds FORCE
+	@$(call stamp,$^ flow/handoff/check_gds.py,$(ack_slice_MACROS))
+
+$(HANDOFF_WORK)/gds.pass: $(HANDOFF_WORK)/stamps/gds
+	@rm -f $@
+	@echo "handoff: checking the merged GDS of both levels"
+	@$(call logged,$(HANDOFF_WORK)/logs/gds_ack_slice.log,$(call handoff_check_gds,$(HANDOFF_SLICE)/ack_slice.gds,ack_slice,))
+	@$(call logged,$(HANDOFF_WORK)/logs/gds_ack_coalescer.log,$(call handoff_check_gds,$(HANDOFF_TOP)/ack_coalescer.gds,ack_coalescer,$(HANDOFF_SLICE)/ack_slice.gds))
+	@touch $@
+
+# Top LEF, Liberty and SPEF, one corner a session, over the slice views of the same corner
+HANDOFF_TOP_ENV = BUILD_DIR=$(HANDOFF_WORK)/ack_coalescer VIEWS_DIR=$(HANDOFF_TOP) TOP_DB=$(ack_coalescer_DIR)/6_final.odb \
+  TOP_SDC=$(ack_coalescer_SDC) MACRO_LEFS=$(HANDOFF_SLICE)/ack_slice.lef MACRO_LIBS=$(HANDOFF_SLICE)/ack_slice_SS.lib
+
+$(HANDOFF_WORK)/stamps/top_views: handoff-signed FORCE
+	@$(call stamp,$(ack_coalescer_DIR)/6_final.odb $(ack_coalescer_SDC) /opt/signoff/sdc.tcl flow/lib/common.tcl \
+	  flow/handoff/top_views.tcl $(HANDOFF_SLICE)/ack_slice.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE)/ack_slice_$(corner).lib),$(LIBS) $(DONT_USE))
+
+$(HANDOFF_TOP)/ack_coalescer_%.lib: $(HANDOFF_WORK)/stamps/top_views
+	@rm -f $@
+	@echo "handoff: top views at $*"
+	@$(call logged,$(HANDOFF_WORK)/logs/top_views_$*.log,env $(HANDOFF_TOP_ENV) VIEW_CORNER=$* \
+	  $(HANDOFF_PNR) flow/handoff/top_views.tcl)
+
+$(HANDOFF_TOP)/ack_coalescer_%.spef: $(HANDOFF_TOP)/ack_coalescer_%.lib ;
+$(HANDOFF_TOP)/ack_coalescer.lef: $(HANDOFF_TOP)/ack_coalescer_SS.lib ;
+
+# Each mode's constraints as the timer wrote them at the slow corner, then read again alone
+handoff_sdc_env = LEVEL=$(1) BUILD_DIR=$(HANDOFF_WORK)/$(1) LEVEL_DB=$(BUILD_ROOT)/$(1)/6_final.odb \
+  LEVEL_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_SS.spef MODE_SDC=constraints/$(1)_$(2).sdc \
+  OUT_SDC=$(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc MACRO_LIBS="$(3)"
+
+define handoff_sdc
+$(HANDOFF_WORK)/stamps/$(1)_$(2)_sdc: $(HANDOFF_DIR)/$(1)/$(1)_SS.spef $(4) handoff-signed FORCE
+	@$$(call stamp,$(BUILD_ROOT)/$(1)/6_final.odb $(HANDOFF_DIR)/$(1)/$(1)_SS.spef constraints/$(1)_$(2).sdc \
+	  /opt/signoff/sdc.tcl flow/lib/common.tcl flow/handoff/write_sdc.tcl flow/handoff/check_sdc.tcl $(3),$$(LIBS))
+
+$(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc: $(HANDOFF_WORK)/stamps/$(1)_$(2)_sdc
+	@rm -f $$@
+	@echo "handoff: $(1) constraints of mode $(2)"
+	@$$(call logged,$(HANDOFF_WORK)/logs/sdc_$(1)_$(2).log,env $(call handoff_sdc_env,$(1),$(2),$(3)) \
+	  $$(HANDOFF_PNR) flow/handoff/write_sdc.tcl)
+	@$$(call logged,$(HANDOFF_WORK)/logs/check_sdc_$(1)_$(2).log,env $(call handoff_sdc_env,$(1),$(2),$(3)) \
+	  $$(HANDOFF_PNR) flow/handoff/check_sdc.tcl) || { rm -f $$@; exit 1; }
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,ack_slice,$(mode),$(ack_slice_MACRO_LIBS),)))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,ack_coalescer,$(mode),$(HANDOFF_SLICE)/ack_slice_SS.lib,$(HANDOFF_SLICE)/ack_slice_SS.lib)))
+
+# Manifest of every file with its hash, stage, run and commit
+$(HANDOFF_DIR)/MANIFEST.csv: handoff-signed $(HANDOFF_WORK)/gds.pass $(HANDOFF_FILES) FORCE
+	@echo "handoff: writing the manifest of run $(HANDOFF_RUN)"
+	@commit=$$(git rev-parse HEAD) || exit 1; \
+	  if [ -n "$$(git status --porcelain)" ]; then commit=$$commit-dirty; fi; \
+	  { echo "file,sha256,stage,run,commit"; \
+	    for item in $(foreach item,$(HANDOFF_COPIES),$(call handoff_field,$(item),2),$(call handoff_field,$(item),3)) $(HANDOFF_WRITTEN); do \
+	      file=$${item%,*}; stage=$${item##*,}; \
+	      test -s $$file || { echo "handoff: missing $$file" >&2; exit 1; }; \
+	      hash=$$(sha256sum $$file | cut -c1-64); \
+	      echo "$${file#$(HANDOFF_DIR)/},$$hash,$$stage,$(HANDOFF_RUN),$$commit"; \
+	    done; } > $@.part && mv $@.part $@
+
+# Each hand-off check on a bad input, which it must fail
+HANDOFF_TESTS := $(HANDOFF_WORK)/tests
+test-handoff:
+	@rm -rf $(HANDOFF_TESTS) && mkdir -p $(HANDOFF_TESTS)
+	@echo "test-handoff: a flat timing report that was never written"
+	@$(call expect_failure,handoff_missing,$(HANDOFF_TESTS)/missing.log,missing .*no_such.rows,\
+	  $(call handoff_missing,$(HANDOFF_CHECKS)/timing_func_SS.rows $(HANDOFF_CHECKS)/no_such.rows))
+	@echo "test-handoff: a slice view that differs from the signed-off one by one line"
+	@{ cat $(SLICE_VIEWS)/ack_slice_TT.lib; echo "/* changed */"; } > $(HANDOFF_TESTS)/ack_slice_TT.lib
+	@$(call expect_failure,signed_inputs,$(HANDOFF_TESTS)/signed.log,FAIL .*ack_slice_TT.lib differs,\
+	  python3 flow/handoff/signed_inputs.py $(HANDOFF_SIGNOFF) -- $(SLICE_VIEWS)/ack_slice_TT.lib=$(HANDOFF_TESTS)/ack_slice_TT.lib)
+	@echo "test-handoff: the slice's GDS in place of the top's"
+	@$(call expect_failure,check_gds,$(HANDOFF_TESTS)/gds.log,FAIL .*not ack_coalescer,\
+	  $(call handoff_check_gds,$(BUILD_ROOT)/ack_slice/6_final.gds,ack_coalescer,$(BUILD_ROOT)/ack_slice/6_final.gds))
+	@echo "test-handoff: the committed SDC, which sources the sign-off's helper"
+	@$(call expect_failure,check_sdc,$(HANDOFF_TESTS)/sdc_helper.log,needs the sign-off.s helper,\
+	  env $(call handoff_sdc_env,ack_slice,func,$(ack_slice_MACRO_LIBS)) BUILD_DIR=$(HANDOFF_TESTS) \
+	  OUT_SDC=constraints/ack_slice_func.sdc $(HANDOFF_PNR) flow/handoff/check_sdc.tcl)
+	@echo "test-handoff: written constraints on a port that the slice lacks"
+	@printf '%s\n' 'create_clock -name clk -period 888.9 [get_ports clk]' \
+	  'set_input_delay 100 -clock clk [get_ports no_such_port]' > $(HANDOFF_TESTS)/bad_port.sdc
+	@$(call expect_failure,check_sdc,$(HANDOFF_TESTS)/sdc_port.log,warnings,\
+	  env $(call handoff_sdc_env,ack_slice,func,$(ack_slice_MACRO_LIBS)) BUILD_DIR=$(HANDOFF_TESTS) \
+	  OUT_SDC=$(HANDOFF_TESTS)/bad_port.sdc $(HANDOFF_PNR) flow/handoff/check_sdc.tcl)
+	@echo "test-handoff: every check failed on its bad input"
+
+# Placed cells by class at each level and for the whole design
+CELL_CLASSES_WORK := $(HANDOFF_WORK)/cell_classes
+cell_classes = env CELL_DB=$(BUILD_ROOT)/$(1)/6_final.odb CELL_NETLIST=$(2) CELL_ROWS=$(CELL_CLASSES_WORK)/$(1).rows \
+  $(HANDOFF_PNR) scripts/cell_classes.tcl
+
+.PHONY: cell-classes test-cell-classes
+cell-classes:
+	@$(call handoff_missing,$(foreach level,ack_slice ack_coalescer,$(BUILD_ROOT)/$(level)/6_final.odb $(BUILD_ROOT)/$(level)/1_synth.v))
+	@echo "cell-classes: ack_slice"
+	@$(call logged,$(CELL_CLASSES_WORK)/ack_slice.log,$(call cell_classes,ack_slice,$(BUILD_ROOT)/ack_slice/1_synth.v))
+	@echo "cell-classes: ack_coalescer and the whole design"
+	@$(call logged,$(CELL_CLASSES_WORK)/ack_coalescer.log,CELL_PARTS=$(CELL_CLASSES_WORK)/ack_slice.rows \
+	  CELL_RST=$(CHECKS_DIR)/cell_classes.rst $(call cell_classes,ack_coalescer,$(BUILD_ROOT)/ack_coalescer/1_synth.v))
+
+# Show that the count refuses a netlist that does not belong to the database
+test-cell-classes:
+	@mkdir -p $(CELL_CLASSES_WORK)/tests
+	@echo "test-cell-classes: the slice database with the top's synthesized netlist"
+	@$(call expect_failure,cell_classes,$(CELL_CLASSES_WORK)/tests/wrong_netlist.log,does not belong,\
+	  $(subst $(CELL_CLASSES_WORK)/ack_slice.rows,$(CELL_CLASSES_WORK)/tests/wrong_netlist.rows,\
+	    $(call cell_classes,ack_slice,$(BUILD_ROOT)/ack_coalescer/1_synth.v)))
