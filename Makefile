@@ -7,6 +7,7 @@ include flow/flow.mk
 include flow/ack_coalescer.mk
 include scripts/checks.mk
 include flow/handoff.mk
+include tb/tb.mk
 -include model/model.mk
 
 SIGNOFF_JOBS ?= 4
@@ -35,6 +36,8 @@ early-%: build/%/3_1_gplace.odb
 ci:
 	@echo "ci: function checks of both levels, and both levels through global placement with equivalence"
 	$(MAKE) -j 3 function-ack_slice function-ack_coalescer ci-layout
+	@echo "ci: slice state checker on the RTL and on the top's netlist, and on planted faults"
+	$(MAKE) tb-checker tb-checker-gates test-tb-checker
 	@echo "ci: early sign-off of both levels"
 	$(MAKE) -j 2 early-ack_slice early-ack_coalescer
 	@echo "ci: floorplan and scan targets"

@@ -43,6 +43,7 @@
       "tb/models/fakeram_256x64.v",
       "tb/models/fakeram7_256x32.v",
       "tb/ack_ref_model.sv",
+      "tb/ack_slice_checker.sv",
       "tb/ack_coalescer_tb.sv"
     ],
     "inc": [],
@@ -54,12 +55,12 @@
     "plusargs": [
       "+test=workload",
       "+test=bank",
-      "+test=forward",
+      "+test=forward,quiet_timer",
       "+test=psn",
       "+test=latency",
       "+test=axi",
       "+test=regs",
-      "+test=reset_core",
+      "+test=reset_core,reset_pipe,reset_tick",
       "+test=reset_reg",
       "+test=reset_both",
       "+test=stall",

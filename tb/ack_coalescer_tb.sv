@@ -93,6 +93,29 @@ module ack_coalescer_tb;
     .scan_out      (scan_out)
   );
 
+  // Bind the slice state checker into every slice. The sign-off refuses a
+  // bench that reaches inside the design, and a flat slice netlist has none
+  // of these names, so the bind is compiled only with ACK_SLICE_CHECKER,
+  // which the sign-off never sets.
+`ifdef ACK_SLICE_CHECKER
+  bind ack_slice ack_slice_checker u_checker (
+    .clk            (clk),
+    .rst_n          (rst_q),
+    .queue_push     ({g_bank[3].u_queue.push, g_bank[2].u_queue.push, g_bank[1].u_queue.push,
+                      g_bank[0].u_queue.push}),
+    .queue_pop      ({g_bank[3].u_queue.pop, g_bank[2].u_queue.pop, g_bank[1].u_queue.pop,
+                      g_bank[0].u_queue.pop}),
+    .queue_count    ({g_bank[3].u_queue.count, g_bank[2].u_queue.count, g_bank[1].u_queue.count,
+                      g_bank[0].u_queue.count}),
+    .event_count    (u_events.count),
+    .event_writes   (u_events.writes),
+    .event_reserved (u_events.reserved),
+    .event_sent     (evt_sent),
+    .credits        (evt_credits),
+    .credit_return  (evt_credit_q)
+  );
+`endif
+
   ack_ref_model model;
   string        test_name = "workload";
   longint       watchdog = 200000;
@@ -2083,6 +2106,159 @@ module ack_coalescer_tb;
     check_counters("every wheel slot");
   endtask
 
+  // Core reset with the current tick away from 0. Arms made before the first
+  // tick advance are due at tick ACK_DELAY, so each flow's timer ACK must
+  // come after the ACK_DELAY-th tick pulse and before the next one.
+  localparam int TICK_RESET_PERIOD = 128;
+  localparam int TICK_RESET_DELAY = 4;
+
+  task automatic test_reset_tick();
+    int     flows[BANKS];
+    longint period_earliest;
+    longint period_latest;
+    longint low;
+    longint high;
+    longint seen_at;
+    longint earliest;
+    longint latest;
+
+    // advance every slice's current tick, then stop the ticks
+    configure(16, TICK_RESET_DELAY, 4, 65536);
+    cycles(40 * 16);
+    change_period(0);
+    cycles(64 + ADVANCE_WAIT);
+    say("core reset with the current tick of every slice near 40 and the ticks stopped");
+    rst_n = 1'b0;
+    cycles(CORE_RESET_CYCLES);
+    rst_n = 1'b1;
+    wait_fill();
+
+    // arm one flow per bank in tick 0, then send it a second descriptor
+    for (int lane = 0; lane < BANKS; lane++) begin
+      flows[lane] = (8'h40 + lane) * 16 + lane;
+      flow_record_cycle[flows[lane]] = -1;
+      send(make(flows[lane], SEQ, 1'b0, 1'b0, 100 + lane));
+    end
+    for (int lane = 0; lane < BANKS; lane++)
+      send(make(flows[lane], SEQ, 1'b0, 1'b0, 200), 2);
+    wait_sent();
+    cycles(UPDATE_WAIT + 200);
+    foreach (flows[lane])
+      if (flow_record_cycle[flows[lane]] >= 0)
+        fail($sformatf("flow %03h answered at cycle %0d with the ticks stopped, due at tick %0d",
+                       flows[lane], flow_record_cycle[flows[lane]], TICK_RESET_DELAY));
+
+    // start the ticks and wait for the timer ACKs
+    change_period(TICK_RESET_PERIOD);
+    period_earliest = write_accept_cycle;
+    period_latest = write_bvalid_cycle + 8;
+    low = period_earliest + TICK_RESET_DELAY * TICK_RESET_PERIOD - 1;
+    high = period_latest + (TICK_RESET_DELAY + 1) * TICK_RESET_PERIOD;
+    while (cycle <= high) cycles(1);
+    earliest = high;
+    latest = low;
+    foreach (flows[lane]) begin
+      seen_at = flow_record_cycle[flows[lane]];
+      if (seen_at < low || seen_at > high)
+        fail($sformatf("timer ACK of flow %03h at cycle %0d, expected from %0d to %0d (tick %0d of %0d cycles)",
+                       flows[lane], seen_at, low, high, TICK_RESET_DELAY, TICK_RESET_PERIOD));
+      if (seen_at < earliest) earliest = seen_at;
+      if (seen_at > latest) latest = seen_at;
+    end
+    say($sformatf("timer ACKs at cycles %0d to %0d, allowed %0d to %0d", earliest, latest, low, high));
+    drain(4000);
+    check_counters("current tick after a core reset");
+  endtask
+
+  // Core resets while the bank pipelines are full. The record link is held
+  // until every ingress queue is full, then released, so that all four
+  // banks of each slice issue together, and rst_n falls a sweep of cycles
+  // later. Descriptors to the same flows must then find them cleared.
+  task automatic test_reset_pipe();
+    int flows[$];
+    int offset;
+    configure(64, 8, 4, 65536);
+    for (int i = 0; i < 4; i++)
+      for (int lane = 0; lane < BANKS; lane++)
+        flows.push_back((8'h20 + 16 * i + lane) * 16 + lane);
+    for (int k = 0; k < 24; k++) begin
+      offset = k < 12 ? k : 3 * k - 24;
+      pool = flows;
+      pool_req = 100;
+      pool_ecn = 0;
+      pool_ahead = 0;
+      pool_behind = 0;
+      len_lo = 0;
+      len_hi = 2000;
+      stream_rate = 100;
+      rec_hold_low = 1'b1;
+      stream_mode = STREAM_POOL;
+      cycles(250);
+      rec_hold_low = 1'b0;
+      cycles(offset);
+      say($sformatf("core reset %0d cycles after the record link opened on full queues", offset));
+      rst_n = 1'b0;
+      cycles(2);
+      hold_descriptor();
+      while (cycle - core_reset_first < CORE_RESET_CYCLES - 1) cycles(1);
+      rst_n = 1'b1;
+      wait_fill();
+      check_held_descriptor();
+
+      // descriptors to the flows that were in the pipelines
+      foreach (flows[i])
+        send(make(flows[i], SEQ, 1'b0, 1'b0, 300));
+      foreach (flows[i])
+        send(make(flows[i], SEQ, 1'b1, 1'b0, 500));
+      drain(4000);
+    end
+    check_counters("resets with full pipelines");
+  endtask
+
+  // A timer operation that finds its flow armed but not due writes nothing.
+  // Flow G of a group arms in tick n and flow F of the same group and bank
+  // in tick n + 1, so the scan of tick n + 2 (ACK_DELAY 2) gives G its ACK
+  // and F an operation that writes nothing, about eight cycles after the
+  // tick pulse. One descriptor to each F is sent in a burst that starts at
+  // a swept offset around the pulse, so that in some tick it issues in the
+  // cycle right behind F's timer operation.
+  localparam int QUIET_PERIOD = 128;
+  localparam int QUIET_TICKS = 40;
+
+  task automatic test_quiet_timer();
+    longint reference;
+    int     group;
+    configure(QUIET_PERIOD, 2, 4, 65536);
+    reference = write_bvalid_cycle + 8;
+    say($sformatf("%0d ticks of armed and not-due flows in every bank", QUIET_TICKS));
+    for (int n = 1; n <= QUIET_TICKS; n++) begin
+
+      // descriptors to the F flows scanned at tick n
+      while (cycle < reference + n * QUIET_PERIOD - 24 + n % 32) cycles(1);
+      if (n >= 3) begin
+        group = (n - 2) % 32;
+        for (int lane = 0; lane < BANKS; lane++)
+          send(make((8 * group + 1) * 16 + lane, SEQ, 1'b0, 1'b0, pick(0, 1000)));
+      end
+
+      // arm G of this tick's group and F of the last tick's group
+      while (cycle < reference + n * QUIET_PERIOD + 48) cycles(1);
+      if (n <= QUIET_TICKS - 2) begin
+        group = n % 32;
+        for (int lane = 0; lane < BANKS; lane++)
+          send(make((8 * group) * 16 + lane, SEQ, 1'b0, 1'b0, pick(0, 1000)));
+      end
+      if (n >= 2 && n <= QUIET_TICKS - 1) begin
+        group = (n - 1) % 32;
+        for (int lane = 0; lane < BANKS; lane++)
+          send(make((8 * group + 1) * 16 + lane, SEQ, 1'b0, 1'b0, pick(0, 1000)));
+      end
+    end
+    drain(4000);
+    require_seen("timer ACK");
+    check_counters("quiet timer operations");
+  endtask
+
   // Model-check counterexamples from tests/cases, one file per case
   string  case_lines[$];
   string  case_name = "";
@@ -2516,10 +2692,114 @@ module ack_coalescer_tb;
       fail("no case listed in tests/cases/model_cases.list");
   endtask
 
+  // Bad-input runs of the slice state checker, which are no sign-off runs.
+  // Each plants one fault in slice 1 (bank 2 for the queue faults) with a
+  // force, which exists only with ACK_SLICE_FAULTS because it names state
+  // inside the design. +fault=none runs the same traffic with no fault.
+  localparam int FAULT_LANE = 9;
+
+  task automatic plant_fault(string name);
+`ifdef ACK_SLICE_FAULTS
+    say($sformatf("planting fault %s", name));
+    case (name)
+      "queue_range": begin
+        force dut.u_slice1.g_bank[2].u_queue.count = 5'd23;
+        cycles(2);
+        release dut.u_slice1.g_bank[2].u_queue.count;
+      end
+      "queue_overflow": begin
+        force dut.u_slice1.g_bank[2].u_queue.count = 5'd22;
+        cycles(40);
+        release dut.u_slice1.g_bank[2].u_queue.count;
+      end
+      "queue_underflow": begin
+        force dut.u_slice1.g_bank[2].u_queue.pop = 1'b1;
+        cycles(1);
+        release dut.u_slice1.g_bank[2].u_queue.pop;
+      end
+      "credit_range": begin
+        force dut.u_slice1.evt_credits = 4'd9;
+        cycles(2);
+        release dut.u_slice1.evt_credits;
+      end
+      "credit_return": begin
+        force dut.u_slice1.evt_credit_q = 1'b1;
+        cycles(1);
+        release dut.u_slice1.evt_credit_q;
+      end
+      "credit_send": begin
+        force dut.u_slice1.evt_credits = 4'd0;
+        force dut.u_slice1.u_events.sent = 1'b1;
+        cycles(1);
+        release dut.u_slice1.u_events.sent;
+        release dut.u_slice1.evt_credits;
+      end
+      "event_range": begin
+        force dut.u_slice1.u_events.reserved = 5'd23;
+        cycles(2);
+        release dut.u_slice1.u_events.reserved;
+      end
+      "event_overflow": begin
+        force dut.u_slice1.u_events.count = 5'd22;
+        force dut.u_slice1.u_events.reserved = 5'd22;
+        force dut.u_slice1.u_events.writes = 3'd1;
+        cycles(2);
+        release dut.u_slice1.u_events.writes;
+        release dut.u_slice1.u_events.reserved;
+        release dut.u_slice1.u_events.count;
+      end
+      "event_reserved": begin
+        force dut.u_slice1.u_events.count = 5'd5;
+        cycles(2);
+        release dut.u_slice1.u_events.count;
+      end
+      "none": ;
+      default: fail($sformatf("unknown fault %s", name));
+    endcase
+`else
+    if (name != "none")
+      fail($sformatf("fault %s needs a build with ACK_SLICE_FAULTS", name));
+`endif
+  endtask
+
+  task automatic test_fault();
+    string name;
+    name = "none";
+    void'($value$plusargs("fault=%s", name));
+    configure(64, 4, 4, 65536);
+    pool.delete();
+    for (int i = 0; i < 32; i++)
+      pool.push_back(i * 16 + FAULT_LANE);
+    pool_req = 100;
+    pool_ecn = 0;
+    pool_ahead = 0;
+    pool_behind = 0;
+    len_lo = 0;
+    len_hi = 2000;
+    stream_rate = 50;
+    stream_mode = STREAM_POOL;
+    cycles(200);
+
+    // the queue overflow needs pushes to the bank under the fault
+    if (name == "queue_overflow") plant_fault(name);
+    stream_mode = STREAM_OFF;
+    wait_sent();
+    cycles(100);
+    if (name != "queue_overflow") plant_fault(name);
+    cycles(100);
+    say("fault run finished");
+    finish_test();
+  endtask
+
+  function automatic longint test_budget(string name);
+    return name == "latency" ? 12000 : name == "axi" ? 20000 :
+           name == "workload" || name == "stall" || name == "regs" || name == "reset_both" ? 40000 :
+           name == "bank" ? 200000 : name == "cases" ? 100000 : name == "forward" ? 40000 :
+           name == "reset_tick" || name == "fault" ? 8000 : name == "quiet_timer" ? 12000 :
+           name == "reset_pipe" ? 24000 : 30000;
+  endfunction
+
   task automatic run_test(string name);
-    watchdog = name == "latency" ? 12000 : name == "axi" ? 20000 :
-               name == "workload" || name == "stall" || name == "regs" || name == "reset_both" ? 40000 :
-               name == "bank" ? 200000 : name == "cases" ? 100000 : name == "forward" ? 40000 : 30000;
     case (name)
       "workload": test_workload();
       "bank": test_bank();
@@ -2533,12 +2813,30 @@ module ack_coalescer_tb;
       "reset_both": test_reset_both();
       "stall": test_stall();
       "cases": test_cases();
+      "reset_tick": test_reset_tick();
+      "reset_pipe": test_reset_pipe();
+      "quiet_timer": test_quiet_timer();
+      "fault": test_fault();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
 
+  // A run takes one test or a comma-separated list, each after the last
+  function automatic words_t test_list(string text);
+    words_t names;
+    int     start;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        if (i > start) names.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+    return names;
+  endfunction
+
   initial begin
-    int seed;
+    int     seed;
+    words_t names;
     model = new();
     for (int f = 0; f < FLOWS; f++) begin
       flow_accept_cycle[f] = -1;
@@ -2553,8 +2851,15 @@ module ack_coalescer_tb;
       rng = rng ^ (longint'(seed) * 64'h9e3779b97f4a7c15);
     repeat (4) void'(rand32());
     say($sformatf("seed %0d", seed));
+    names = test_list(test_name);
+    watchdog = 0;
+    foreach (names[i])
+      watchdog += test_budget(names[i]);
     start_up();
-    run_test(test_name);
+    foreach (names[i]) begin
+      if (names.size() > 1) say($sformatf("test %s", names[i]));
+      run_test(names[i]);
+    end
     finish_test();
   end
 

@@ -1,0 +1,365 @@
+Test plan
+=========
+
+The block is verified through its ports by one testbench, ``ack_coalescer_tb``.
+It drives descriptors, the record link and the AXI4-Lite port, and it checks
+every record that leaves the block against the reference model
+``ack_ref_model``, which applies the per-flow rules of the Interface
+specification to the descriptors that the testbench has transferred. Each run
+of the testbench starts with both resets and then runs the test that
+``+test=NAME`` selects. You can also give a comma-separated list
+(``+test=forward,quiet_timer``), and the tests then run one after the other in
+one simulation. A run passes when its last line is ``BENCH PASS``.
+
+The same testbench serves both levels. For ``ack_slice`` it tests the four
+slice copies where they stand in the top, as the ``instance`` key of the
+slice's design file says.
+
+Runs
+----
+
+The sign-off runs the entries of the bench's ``plusargs`` in ``design.json``
+and ``designs/ack_slice.json``. It accepts at most twelve entries, so the
+three tests written for surviving mutants share a simulation with the test
+closest to them. The sign-off entries are these:
+
+.. code-block:: text
+
+   +test=workload  +test=bank  +test=forward,quiet_timer  +test=psn
+   +test=latency  +test=axi  +test=regs  +test=reset_core,reset_pipe,reset_tick
+   +test=reset_reg  +test=reset_both  +test=stall  +test=cases
+
+Every test checks each record against the model, the record flag rules (never
+``ack`` with ``nak``, at least one of ``ack``, ``nak`` and ``cnp``), that a
+held record and a held AXI4-Lite response do not change, and that no flow
+still owes a record when its traffic has drained.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 36 36 16
+
+   * - Test
+     - What it drives
+     - What it checks at the ports
+     - Interface specification
+   * - ``workload``
+     - A descriptor offered in every cycle, spread over all 16 banks and all
+       4,096 flows, with live counter reads
+     - At least one descriptor accepted per cycle over 10,000 cycles
+       (``FIGURE spread_per_kcycle``), every flow reached, the counters
+     - Throughput and latency, Per-flow rules, Registers
+   * - ``bank``
+     - One bank offered a descriptor in every cycle, a timer operation forced
+       in each of the 16 banks, then records held back bank by bank
+     - At least 499 descriptors in every block of 1,000 cycles, each forced
+       timer ACK within its bound and 2,048 to 2,053 cycles after the last,
+       every bank taking the same number of descriptors while ``rec_ready``
+       is low
+     - Ticks and timers, Throughput and latency
+   * - ``forward``
+     - Back-to-back descriptors of one flow, flows of one bank in turn,
+       timer operations against bursts, record stalls
+     - The records, and that a due ACK by a descriptor and timer ACKs between
+       close descriptors were seen
+     - Collisions, Record order
+   * - ``psn``
+     - PSN wrap, duplicates, gaps, suppressed NAKs, CNP with an ACK, with a
+       NAK and alone, zero lengths, saturated bytes, byte and ECN thresholds
+     - The records, and that each of these cases was seen
+     - Per-flow rules, Record
+   * - ``latency``
+     - One descriptor at a time with ``ack_req`` set, four to each bank
+     - At most 14 cycles through slices 0 and 3, 12 through slices 1 and 2
+     - Throughput and latency
+   * - ``axi``
+     - Defaults, full and strobed writes, clamped values, error responses,
+       handshake orders, a read and a write of one register together, then
+       record counters under traffic and stalls
+     - Read data and responses, SLVERR and DECERR cases, read before write on
+       one edge, counter values at the accepting edge
+     - Registers, Collisions, Clocks
+   * - ``regs``
+     - ``ACK_DELAY``, ``CNP_THRESHOLD``, ``BYTE_THRESHOLD`` and
+       ``TICK_PERIOD`` written with traffic running, ticks stopped
+     - The records under each setting, no timer ACK while the ticks are
+       stopped
+     - Registers, Collisions
+   * - ``reset_core``
+     - Core resets at each cycle of an AXI4-Lite transfer, with the record
+       link stalled or every bank busy, and a second reset during the state
+       fill
+     - ``desc_ready`` and ``rec_valid`` low in reset, ``desc_ready`` within
+       300 cycles, ``STATUS``, counters at 0, the held descriptor taken at
+       the first ``desc_ready``, AXI4-Lite transfers completed
+     - Resets
+   * - ``reset_reg``
+     - Register resets during AXI4-Lite writes with descriptors flowing
+     - Defaults after the reset, descriptors taken during it, the first
+       access after it
+     - Resets
+   * - ``reset_both``
+     - Both resets together and a few cycles apart
+     - As for the two resets alone
+     - Resets
+   * - ``stall``
+     - All 4,096 flows armed in one tick with ``rec_ready`` low for 3,000
+       cycles, then arms in each of 256 ticks with ``ACK_DELAY`` 200
+     - ``desc_ready`` low while the queues are full, no record lost, the last
+       record within 256 ticks of the stall's end, every wheel slot
+     - Record order, Ticks and timers
+   * - ``cases``
+     - The counterexample cases of the Murphi models, from ``tests/cases/``
+     - The record fields that each case names
+     - Per-flow rules, Collisions
+   * - ``reset_tick``
+     - Ticks every 16 cycles until each slice's current tick is near 40,
+       ticks stopped, a core reset, then two descriptors to one flow of each
+       bank and ticks every 128 cycles, with ``ACK_DELAY`` 4
+     - No record while the ticks are stopped, and each timer ACK after the
+       fourth tick pulse and before the fifth
+     - Ticks and timers (the current tick starts at 0 after a core reset),
+       Per-flow rules
+   * - ``reset_pipe``
+     - 24 core resets, each 0 to 45 cycles after the record link opens on
+       full ingress queues, so that all four banks of a slice are issuing,
+       then descriptors to the same 64 flows
+     - The records of flows cleared by the reset, the held descriptor, the
+       counters
+     - Resets
+   * - ``quiet_timer``
+     - 40 ticks in which flow G of a group arms one tick before flow F of the
+       same group and bank (``ACK_DELAY`` 2), and a descriptor to F sent at
+       a swept offset around the tick pulse at which the scanner reads both
+     - The records, and that timer ACKs were seen
+     - Collisions (a timer operation and descriptors of one flow), Ticks and
+       timers
+   * - ``fault``
+     - Traffic to slice 1, bank 2, then one planted fault
+       (``+fault=NAME``). This is a bad-input run and no sign-off run.
+     - See `Bad-input runs`_
+     -
+
+The sign-off allows the bench 40 s for all its runs together. In run
+``build/tbh/top_fn`` the 12 runs took 5.4 s (figure ``rtl_simulation_s``),
+and the two runs that carry the new tests took 0.54 s
+(``forward,quiet_timer``) and 0.64 s (``reset_core,reset_pipe,reset_tick``).
+Before the new tests the figure was 6.9 s in run ``build/tbh/base_fn``. The
+figure moves with the machine's load, so the two runs do not measure what
+the new tests cost.
+
+Slice state checker
+-------------------
+
+The module ``ack_slice_checker`` holds the assertions on the state of a
+slice. The testbench binds one copy into every instance of ``ack_slice``
+(``u_slice0`` to ``u_slice3``) when it is compiled with the define
+``ACK_SLICE_CHECKER``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Assertion
+     - Rule
+     - Scope
+   * - ``a_queue_range``
+     - The count of the ingress queue is at most ``QUEUE_DEPTH``
+     - Each bank
+   * - ``a_queue_overflow``
+     - No push while the ingress queue holds ``QUEUE_DEPTH`` entries
+     - Each bank
+   * - ``a_queue_underflow``
+     - No pop while the ingress queue is empty
+     - Each bank
+   * - ``a_credit_range``
+     - The event credits lie from 0 to ``EVT_DEPTH``
+     - Slice
+   * - ``a_credit_return``
+     - No event credit comes back while all ``EVT_DEPTH`` credits are held
+       and no event leaves
+     - Slice
+   * - ``a_credit_send``
+     - No event leaves without a credit
+     - Slice
+   * - ``a_event_range``
+     - The event queue's count and reserved count are at most
+       ``QUEUE_DEPTH``
+     - Slice
+   * - ``a_event_overflow``
+     - The count plus the events written in the cycle is at most
+       ``QUEUE_DEPTH``
+     - Slice
+   * - ``a_event_reserved``
+     - The event queue holds no more entries than it has reserved
+     - Slice
+
+These are the assertions that the slice RTL carried before they were taken
+out of it, with the queue and credit ranges and the check on sending
+without a credit added. A checker is armed at a clock edge only when the
+slice's internal reset (``rst_n`` registered at the slice input, the reset
+of every register checked) was low at an earlier edge and is high at this
+one. Before that the slice state can be random or unknown, as it is in
+gate-level runs of the top.
+
+The checker runs in these runs, which ``tb/tb.mk`` provides. The lead's
+Makefile includes it after ``tools/tools.mk`` and ``flow/flow.mk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Target
+     - Runs
+     - Result
+   * - ``make tb-checker``
+     - The 12 sign-off entries on the RTL, four-state, assertions on
+     - All pass
+   * - ``make tb-checker-gates``
+     - The 12 entries on the top's synthesized netlist
+       (``build/ack_coalescer/1_synth.v``) over the slice RTL, from an
+       unknown start
+     - All pass
+   * - ``make test-tb-checker``
+     - The bad-input runs below
+     - Each assertion fails on its fault
+
+The sign-off's own runs (bench, coverage, mutants and gatesim, at either
+level) do not carry the checker. The sign-off's design check refuses a bench
+that reaches inside the design, and it counts any ``bind`` into a design
+module as such a place (item ``bench/inside``). The bind is therefore
+compiled only with ``ACK_SLICE_CHECKER``, which the sign-off never sets. The
+checker also needs the slice's internal names, so no run over a flattened
+slice netlist can carry it, and the gate-level run of the slice alone
+(sign-off gatesim of ``ack_slice``) has none.
+
+Bad-input runs
+--------------
+
+``+test=fault +fault=NAME`` sends traffic with ``ack_req`` set to slice 1,
+bank 2, and plants one fault with a ``force`` on the state that the
+assertion watches. The forces name signals inside the design, so they exist
+only with the define ``ACK_SLICE_FAULTS``. ``make test-tb-checker`` first
+runs ``+fault=none``, which must end with ``BENCH PASS``, then each fault,
+which must make the run fail with the message of its own assertion. Each
+assertion below was the first to fire in its run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - ``+fault=``
+     - Force
+     - First message
+   * - ``queue_range``
+     - Queue count to 23 for two cycles
+     - ``a_queue_range: bank 2 ingress queue holds 23 entries``
+   * - ``queue_overflow``
+     - Queue count to 22 for 40 cycles of traffic
+     - ``a_queue_overflow: bank 2 ingress queue pushed while full``
+   * - ``queue_underflow``
+     - Queue ``pop`` high for one cycle with the queue empty
+     - ``a_queue_underflow: bank 2 ingress queue popped while empty``
+   * - ``credit_range``
+     - Event credits to 9
+     - ``a_credit_range: 9 event credits``
+   * - ``credit_return``
+     - Registered ``evt_credit`` high for one idle cycle
+     - ``a_credit_return: event credit returned with all 8 credits held``
+   * - ``credit_send``
+     - Event credits to 0 and ``sent`` high for one cycle
+     - ``a_credit_send: event sent without an event credit``
+   * - ``event_range``
+     - Reserved count to 23
+     - ``a_event_range: event queue holds 0 entries and 23 reserved``
+   * - ``event_overflow``
+     - Count and reserved count to 22, one event written
+     - ``a_event_overflow: 1 events written to an event queue holding 22``
+   * - ``event_reserved``
+     - Count to 5 with nothing reserved
+     - ``a_event_reserved: event queue holds 5 entries with 0 reserved``
+
+The model alone does not see three of these faults within the short run.
+The runs with ``credit_range``, ``credit_return`` and ``event_range`` print
+``BENCH PASS`` and fail only through their assertion, and the
+``credit_range`` run passes when it is repeated with assertions off. The
+other faults also break records that the model checks.
+
+Mutant tests
+------------
+
+The sign-off's mutation check left three survivors. Each got a directed test,
+and the check was run again with the command below, from the top of the
+repository, for each level:
+
+.. code-block:: sh
+
+   env -u LIBS signoff run signoff/ack_slice.toml --only bench,mutants -j 4 --out build/tbh/slice_mut
+   env -u LIBS signoff run signoff/ack_coalescer.toml --only bench,mutants -j 4 --out build/tbh/top_mut
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - Survivors before
+     - Caught before
+     - Survivors after
+     - Caught after
+   * - ``ack_slice`` (``build/tbh/slice_mut``)
+     - 92, 95
+     - 30 of 30, 18 of 20 control
+     - 92, 95
+     - 30 of 30, 18 of 20 control
+   * - ``ack_coalescer`` (``build/tbh/top_mut``)
+     - 22
+     - 29 of 30, 20 of 20 control
+     - None
+     - 30 of 30, 20 of 20 control
+
+The figures before are those of the last whole sign-off of each level
+(``build/signoff/ack_slice`` and ``build/signoff/ack_coalescer``). Both
+levels meet the bars of 26 of 30 and 14 of 20 before and after. In run
+``build/tbh/top_mut`` mutant 22 is caught by the run
+``test=reset_core,reset_pipe,reset_tick``.
+
+Top mutant 22 inverts bit 1 of the reset value of ``cur_tick`` in
+``u_slice1.u_wheel``, so the slice's current tick starts at 2. The Interface
+specification (section Ticks and timers) says that the current tick starts at
+0 after a core reset and that arms made before the first tick advance use the
+``ACK_DELAY`` of the state fill. A flow armed then is due at tick
+``ACK_DELAY``. ``reset_tick`` therefore sees the timer ACK two ticks early
+under the mutant. The same test catches any other bit of that reset value,
+and a lost reset, because each moves the ACK out of its one-tick window.
+
+Slice mutant 92 sets ``upd_write`` to 1 in the forwarding select
+``s1_sel_young``. ``upd_write`` is low only for a timer operation that finds
+its flow not due, and such an operation writes back the state that it read,
+unchanged (its ``next_state`` and ``next_armed`` equal its inputs). Under the
+mutant, a younger update of the same flow selects that unchanged copy
+instead of the SRAM word or the older write-back. That copy equals what
+the younger update would have read. The older write-back of the same flow
+is the one that the timer operation itself forwarded, and no write reaches
+the SRAM or the armed map between the two reads, because a write-back owns
+the port in its cycle. No port can see the mutant. ``quiet_timer`` puts a
+descriptor right behind such an operation in every bank. The mutation
+check's proof cuts the SRAM out, so that the two reads look independent,
+and it leaves the mutant undecided. It stays listed as a survivor.
+
+Slice mutant 95 removes the reset of ``s1_valid`` and ``s1_timer``. The
+state fill starts at the first reset edge and holds ``issue`` low, so both
+registers are 0 from the second reset edge on, while ``s2_valid`` is held
+at 0 by its own reset until the reset ends. The Interface specification
+(section Resets) asks for ``rst_n`` low for at least 8 cycles, and the
+reset pipeline keeps that length at the slice. The mutant shows only after a
+slice reset of a single cycle, which the specification does not allow, so
+no legal input reaches it at a port. ``reset_pipe`` resets the block while
+every bank's stage 1 holds an update. The mutant stays listed as a survivor.
+
+A probe bound into the bank pipelines, which is not kept in the repository,
+counted the cases in simulation. ``quiet_timer`` put a descriptor in stage 1
+behind a timer operation that wrote nothing once in each of the 16 banks, and
+``forward`` did so one to three times in each bank. ``reset_pipe`` and
+``reset_core`` each had a valid stage 1 at the first reset edge in all 16
+banks. The mutants 92 and 95, and 22 applied to every slice, were also put
+into copies of the RTL and run with the three tests on the simulator. Only
+``reset_tick`` failed, and only on mutant 22.
