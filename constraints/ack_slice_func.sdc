@@ -30,7 +30,9 @@ set outside [at_mean_arrival clk]
 
 # Budgets come from the flat timing of the routed levels: the top-side share
 # of each group's worst path plus 50 ps for setup, and its earliest arrival or
-# hold need less 20 ps for hold, in steps of 10 ps.
+# hold need less 20 ps for hold, in steps of 10 ps and never above 0. A hold
+# budget above 0 would hold only in this mode, since shift mode times the
+# same ports with 0.
 
 # Descriptor link
 set desc_in [get_ports {desc_valid desc_data[*]}]
@@ -44,7 +46,7 @@ set_output_delay {*}$outside -min -30 $desc_out
 set evt_in [get_ports evt_credit]
 set evt_out [get_ports {evt_valid evt_data[*]}]
 set_input_delay {*}$outside -max 410 $evt_in
-set_input_delay {*}$outside -min 70 $evt_in
+set_input_delay {*}$outside -min 0 $evt_in
 set_output_delay {*}$outside -max 270 $evt_out
 set_output_delay {*}$outside -min -40 $evt_out
 
@@ -55,14 +57,16 @@ set_input_delay {*}$outside -min 0 $cfg_in
 
 # Tick and reset
 set_input_delay {*}$outside -max 370 [get_ports tick]
-set_input_delay {*}$outside -min 30 [get_ports tick]
+set_input_delay {*}$outside -min 0 [get_ports tick]
 set_input_delay {*}$outside -max 360 [get_ports rst_n]
-set_input_delay {*}$outside -min 60 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
-# Scan, which has no path in this mode because scan_en is held low
+# Scan, which has no path in this mode because scan_en is held low. The hold
+# budgets are those of shift mode, because the flow repairs hold on these
+# constraints with scan_en free.
 set scan_ins [get_ports {scan_en scan_in[*]}]
 set scan_outs [get_ports {scan_out[*]}]
 set_input_delay {*}$outside -max 450 $scan_ins
-set_input_delay {*}$outside -min 0 $scan_ins
+set_input_delay {*}$outside -min -10 $scan_ins
 set_output_delay {*}$outside -max 450 $scan_outs
-set_output_delay {*}$outside -min 0 $scan_outs
+set_output_delay {*}$outside -min -10 $scan_outs

@@ -19,14 +19,10 @@ sdc = ["constraints/ack_slice_shift.sdc"]
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.07, 0.32]
+input_ns = [0.0, 0.32]
 output_ns = [0.0, 0.17]
 
 [[timing.port]]
-name = ["desc_valid", "desc_data*"]
-modes = ["func"]
-input_ns = [0.0, 0.32]
-
 [[timing.port]]
 name = ["desc_credit*", "desc_open"]
 modes = ["func"]
@@ -35,7 +31,7 @@ output_ns = [-0.03, 0.17]
 [[timing.port]]
 name = ["evt_credit"]
 modes = ["func"]
-input_ns = [0.07, 0.41]
+input_ns = [0.0, 0.41]
 
 [[timing.port]]
 name = ["evt_valid", "evt_data*"]
@@ -50,18 +46,18 @@ input_ns = [0.0, 0.43]
 [[timing.port]]
 name = ["tick"]
 modes = ["func"]
-input_ns = [0.03, 0.37]
+input_ns = [0.0, 0.37]
 
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.06, 0.36]
+input_ns = [0.0, 0.36]
 
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.45]
-output_ns = [0.0, 0.45]
+input_ns = [-0.01, 0.45]
+output_ns = [-0.01, 0.45]
 
 [[timing.port]]
 name = ["*"]
