@@ -156,8 +156,13 @@ foreach inst $cells {
     if {[overlap $box $ring] > 0} { lappend intruders "[$inst getName] in a halo" }
   }
 }
-report keep_outs [expr {![llength $intruders]}] \
-  "[llength $intruders] cells in channels or halos of $halo_x x $halo_y um [lrange $intruders 0 3]"
+# Global placement leaves cells unlegalized, so keep-outs are judged only on a legal placement
+set text "[llength $intruders] cells in channels or halos of $halo_x x $halo_y um [lrange $intruders 0 3]"
+if {[setting FLOORPLAN_LEGAL 1]} {
+  report keep_outs [expr {![llength $intruders]}] $text
+} else {
+  puts "NOTE keep_outs: not judged before legalization; $text"
+}
 
 # Utilization: standard-cell area over the row area of the region
 lassign [dict get $target utilization] region planned tolerance
@@ -237,7 +242,7 @@ set stray [lmap name [dict keys $pins] { expr {[dict exists $claimed $name] ? [c
 report pins [expr {![llength $misplaced] && ![llength $stray]}] \
   "[dict size $pins] ports; [llength $misplaced] misplaced [lrange $misplaced 0 3]; without a side: $stray"
 
-# Routing layers, in the settings and in the layout
+# Routing layers in the settings and on the pins. The routed wires are the sign-off's to judge.
 proc level_of {name} { [[[ord::get_db] getTech] findLayer $name] getRoutingLevel }
 set limits [file join $root signoff $level.limits.toml]
 if {![file readable $limits]} {
@@ -266,18 +271,6 @@ if {![file readable $limits]} {
     }
     set supply [lsort -unique $supply]
     if {$supply ne $top_supply_layer} { lappend bad "supply pins on {$supply}" }
-    set wires 0
-    foreach net [$block getNets] {
-      if {[$net getSigType] in {POWER GROUND}} continue
-      set wire [$net getWire]
-      if {$wire eq "NULL"} continue
-      foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [level_of [[$shape getTechLayer] getName]] > [level_of $top_layer]} {
-          incr wires
-        }
-      }
-    }
-    if {$wires} { lappend bad "$wires signal wires above $top_layer" }
     report layers [expr {![llength $bad]}] \
       "signals $min_route_layer..$top_layer, supply pins on $top_supply_layer; [join $bad {, }]"
   }

@@ -71,10 +71,10 @@ check-budgets: check-views
 # placement, before the clock tree and timing repair add cells.
 check-targets: check-views
 	@$(call checked,$(CHECK_VIEWS)/logs/floorplan_ack_slice.log,env $(ack_slice_ENV) FLOORPLAN_LEVEL=ack_slice \
-	  FLOORPLAN_DEF=$(BUILD_ROOT)/ack_slice/3_1_gplace.def $(CHECK_RUN) scripts/check_floorplan.tcl) || true
+	  FLOORPLAN_DEF=$(BUILD_ROOT)/ack_slice/3_1_gplace.def FLOORPLAN_LEGAL=0 $(CHECK_RUN) scripts/check_floorplan.tcl)
 	@$(call checked,$(CHECK_VIEWS)/logs/floorplan_ack_coalescer.log,env $(ack_coalescer_ENV) \
 	  FLOORPLAN_LEVEL=ack_coalescer FLOORPLAN_DEF=$(BUILD_ROOT)/ack_coalescer/$(TOP_STAGE).def \
-	  $(CHECK_RUN) scripts/check_floorplan.tcl) || true
+	  $(CHECK_RUN) scripts/check_floorplan.tcl)
 	@echo "checks: design targets of slice $(SLICE_STAGE) and top $(TOP_STAGE)"
 	@$(call checked,$(CHECK_VIEWS)/logs/design_targets.log,env $(CHECK_ENV) TARGET_RESULTS=$(CHECK_VIEWS)/targets.rows \
 	  SLICE_FLOORPLAN_LOG=$(CHECK_VIEWS)/logs/floorplan_ack_slice.log \
@@ -194,5 +194,8 @@ expect_failure = if { $(4); } > $(2) 2>&1; then echo "test-checks: $(1) passed a
 # Budget and clock tables of the Integration notes, from the flat checks of the final layouts
 DOC_RUN ?= local
 .PHONY: doc-tables
-doc-tables:
+doc-tables: cell-classes
 	@python3 scripts/doc_tables.py --views $(CHECK_VIEWS) --run $(DOC_RUN) --out doc/generated
+	@{ echo ".. Run $(DOC_RUN) at commit $$(git rev-parse --short HEAD)."; cat $(CHECKS_DIR)/cell_classes.rst; } \
+	  > doc/generated/cell_classes.rst
+	@echo "doc-tables: wrote doc/generated/cell_classes.rst"
