@@ -33,7 +33,7 @@ set outside [at_mean_arrival clk]
 # Scan chains
 set_input_delay {*}$outside -max 5180 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min -10 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 400 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 460 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min -10 [get_ports {scan_out[*]}]
 
 # Functional ports and the scan enable

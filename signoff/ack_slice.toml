@@ -63,7 +63,7 @@ output_ns = [-0.01, 0.45]
 name = ["*"]
 modes = ["shift"]
 input_pct = [0.0, 50.0]
-output_ns = [0.0, 0.40]
+output_ns = [0.0, 0.46]
 
 [[timing.port]]
 name = ["scan_in*"]
@@ -73,7 +73,7 @@ input_ns = [-0.01, 5.18]
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["shift"]
-output_ns = [-0.01, 0.40]
+output_ns = [-0.01, 0.46]
 
 [[timing.port]]
 name = ["desc_credit*", "desc_open", "evt_valid", "evt_data*"]
