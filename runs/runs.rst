@@ -5,7 +5,9 @@ Every run that decided something is listed here, newest last. Slack is at the
 SS corner (0.63 V, 100 C) with 5% OCV and the specification's uncertainty.
 Before the clock tree the clocks are ideal, so hold figures are not yet
 meaningful. Placement runs have no routing, so the overflow column gives the
-placer's final overflow and the DRC column is empty.
+placer's final overflow and the DRC column is empty. The SRAM macros have a
+typical timing view only, so slack on paths through them, and the power and
+IR drop figures, are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -170,6 +172,46 @@ placer's final overflow and the DRC column is empty.
      - 0
      - 2,741 of its own
      - runs/signoff/ack_coalescer.txt
+   * - R1
+     - ``ack_slice``, queue heads read as AND-OR
+     - detailed placement
+     - +52.8
+     - 0
+     - +13.6
+     -
+     -
+     - 27,921 cells
+     - `Queue head read`_
+   * - R2
+     - ``ack_slice``, scan stitched by clock gate
+     - GDS
+     - +39.8
+     - 0
+     - +15.1
+     - 0
+     - 0
+     - 30,290 cells
+     - `Scan order and hold buffers`_
+   * - R3
+     - ``ack_coalescer`` on the slice of R2, slice budgets from flat timing
+     - GDS
+     - +43.3
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 16,008 cells of its own
+     - `Slice budgets`_
+   * - SO3
+     - Both levels, one ``make signoff`` from a clean clone of 7dfbad1
+     - SIGNOFF PASS at both levels
+     - +40.2 and +53.9
+     - 0
+     - +14.5 and +11.2
+     - 0
+     - 0
+     - 30,344 and 15,764 cells
+     - `Release run`_
 
 Slice placement
 ---------------
@@ -372,3 +414,196 @@ The M9 pin count doubled (55 VDD and 56 VSS straps), which the package plan
 must allow for. An IR run made while the slice's sign-off folder was being
 rewritten counted the slices at 0 mW and still passed, with only a note; it
 was discarded and run again.
+
+Queue head read
+---------------
+
+Since ``QUEUE_DEPTH`` became 22, the equivalence check of the slice's placed
+netlist had ended without an answer (841 s and 1,202 s) while it proved the
+same netlist at depth 16 in 7 s. Each ingress queue and the event queue read
+their head as ``stored[read_ptr]`` with a 5-bit pointer, so pointer values 22
+to 31 read outside the array. The RTL leaves such a read unknown, and
+synthesis was free to choose any value for it, which left the check with no
+register relation to prove. Both heads are now an AND-OR over the entries,
+defined for every pointer value. This is an RTL change after freeze, and the
+Specification's freeze note records it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (S4, B5)
+     - After (R1)
+   * - Equivalence of the placed slice
+     - INCONCLUSIVE after 1,202 s
+     - EQUIVALENT in 8 s
+   * - Slice cells at synthesis
+     - 25,912
+     - 25,774
+   * - Detailed placement, setup WNS and cells
+     - +47.6 ps, 28,100
+     - +52.8 ps, 27,921
+
+R1 used the earlier budgets and scan order, so that only the RTL differs.
+
+Scan order and hold buffers
+---------------------------
+
+Counted by class on the routed B5 slice, 5,783 of the slice's 34,395 placed
+cells were hold buffers, and 5,188 of them ended on a scan flip-flop's SI
+pin. The scan chains ran through each half stripe by height alone, so a hop
+often joined flip-flops behind two different clock gates. Each gate has its
+own branch of about 65 ps below the common clock, and the 5% derate on both
+branches took about 12 ps from such a hop's hold check. With the 10 ps hold
+uncertainty and the flow's 10 ps hold margin, a hop needed about 34 ps from
+clock to SI, and most hops gave 26 to 32 ps:
+
+::
+
+  raw 26 ps: 567 hops, hold buffers 533
+  raw 28 ps: 753 hops, hold buffers 642
+  raw 30 ps: 500 hops, hold buffers 342
+
+The stitch now keeps the flip-flops of each clock gate together along a
+half stripe, ordered by the middle of each gate's group, so that most hops
+share a branch. Both runs below are of the RTL of R1 with the new budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Stitched by height
+     - Stitched by clock gate (R2)
+   * - Hold buffers at the clock tree and global route
+     - 4,882
+     - 1,235
+   * - Cells at global route
+     - 33,572
+     - 29,938
+   * - Setup and hold at global route
+     - +35.5 and +10.7 ps
+     - +33.1 and +11.5 ps
+
+The hold margin was kept, because flat timing reads hold inside a slice a
+few picoseconds worse than the slice alone. The RTL change of R1 gave the
+tree builder a deeper tree: 1,044 clock buffers and 256 to 265 ps of latency
+at the tree stage, against 667 and 205 to 227 ps in B5, inside the slice's
+270 ps tree budget.
+
+Slice budgets
+-------------
+
+The slice constraints gave every port group 450 ps in and out, and no hold
+allowance. ``make check-budgets`` reads from the flat timing of the routed
+levels the share of the cycle that the top side takes on each group's worst
+path, counted from the mean clock arrival at that slice's registers, as the
+slice constraints count it. On B5 with C2 at SS and FF the shares were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Top-side share at SS (ps)
+     - Earliest arrival or hold need at FF (ps)
+     - New budget, max; min (ps)
+   * - ``desc_in``
+     - 261.4
+     - 28.3
+     - 320; 0
+   * - ``desc_out``
+     - 110.8
+     - -3.7
+     - 170; -30
+   * - ``evt_in``
+     - 355.8
+     - 93.2
+     - 410; 70, later 0
+   * - ``evt_out``
+     - 213.9
+     - -11.7
+     - 270; -40
+   * - ``cfg_in``
+     - 373.5
+     - 23.7
+     - 430; 0
+   * - ``tick_in``
+     - 314.0
+     - 59.8
+     - 370; 30, later 0
+   * - ``rst_n_in``
+     - 306.6
+     - 83.0
+     - 360; 60, later 0
+   * - ``scan_in`` (shift)
+     - 5,124.8
+     - 12.0
+     - 5,180; -10
+   * - ``scan_out`` (shift)
+     - 349.7
+     - 12.7
+     - 400, later 460; -10
+
+Each maximum is the share plus 50 ps, and each minimum the FF figure less
+20 ps, both rounded outward to 10 ps, and at most 0 as explained below. The 50 ps covers the top's own changes
+after a rebuild, and the 20 ps covers the hold that flat timing reads worse.
+The shares of ``scan_in`` include the top's own 5,000 ps input budget. The
+scan ports in functional mode and the functional ports in shift mode have no
+path and keep their earlier maximum budgets.
+
+A hold minimum above 0 held only in functional mode, since shift mode times
+the same ports with 0 and the flow repairs hold once, on the functional
+constraints with ``scan_en`` free. The slice's first whole sign-off on these
+budgets missed shift hold from ``rst_n`` by 24 ps at FF, so every minimum is
+now at most 0, and the scan ports carry their shift-mode minimum of -10 ps in
+functional mode too. After the slice and the top were rebuilt on the new
+budgets (R2, R3), flat timing gave ``scan_out`` a top-side share of 406.1 ps
+in shift mode, over its 400 ps budget, because the top's hold repair had
+lengthened the chain hop out of the slice. Its budget was raised to 460 ps,
+which changes only the slice's shift-mode constraints and no layout. The
+table in the Integration notes gives the figures of the final run.
+
+Release run
+-----------
+
+Run SO3 cloned commit 7dfbad1 beside the working checkout, so that the lock
+check compared the locked limits, pointed ``build/`` at an empty folder and
+ran ``make signoff THREADS=4 SIGNOFF_JOBS=4`` once. Both levels were built
+from the RTL to GDS in about four minutes, and their netlists were identical
+to those of R2 and R3, whose sign-off figures ``runs/signoff.csv`` holds, so
+the record check compared them. Then ``make handoff`` gathered the views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``ack_slice``
+     - ``ack_coalescer``
+   * - Verdict
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+   * - Setup and hold slack
+     - +40.2 and +14.5 ps
+     - +53.9 and +11.2 ps
+   * - IR drop (estimate)
+     - 0.59%
+     - 0.70%
+   * - Mutants caught, all and control
+     - 30 of 30, 18 of 20
+     - 30 of 30, 20 of 20
+   * - Coverage, lines and branches
+     - 99.4% and 98.6%
+     - 99.6% and 99.2%
+
+``make checks`` passed on the routed layouts: flat setup +31.1 ps at SS,
+flat hold +11.8 ps at FF, insertion delay 436.2 ps on ``clk`` and 628.4 ps on
+``clk_reg`` at SS, skew 51.3 ps and 1.6 ps, SLVT 2.0%, hold buffers 1.55%
+of the cell area, and all 17 scan chains shift. Excerpts are in
+``runs/signoff/ack_slice.txt``, ``runs/signoff/ack_coalescer.txt`` and
+``runs/signoff/checks.txt``. The insertion delay grew by 58 ps on ``clk``
+against B5 with C2, because the slice's tree is deeper since R1 (see Scan
+order and hold buffers). It stays inside the 595 ps limit.
+
+``make signoff`` redrew the README picture, a tracked file, from the new
+layout, so the clone was no longer clean when ``make handoff`` ran, and the
+hand-off manifest names the commit as ``7dfbad1...-dirty``. The picture was
+committed after the run. Nothing else in the clone changed.
