@@ -121,8 +121,8 @@ Noted without change
      - The split of the IR drop limit between slice and top could not be judged while the plan did not say where the supply enters the top.
      - Low
      - The plan now states that the top's supply pins are its M9 straps, fed by the chip over their whole length.
-     - IR drop in the sign-off of each level: slice 0.59% of 1%
-     - Open at the top
+     - IR drop in the sign-off of each level (run SO3, estimates because the SRAMs have no power model): slice 0.59% of 1%, top 0.70% of 2%
+     - Closed
 
 Second review
 -------------
@@ -165,5 +165,5 @@ Second review
      - The insertion delay from the ``clk`` pin to the record output register, with its clock-to-output, would leave too little of the cycle for the 400 ps record output budget.
      - None
      - The case does not hold as stated. Port budgets count from the mean clock arrival at the port registers, as the sign-off measures them, and the chip balances its tree to that arrival. What the case does require, port registers close to the mean arrival, is held by the sign-off's port skew check.
-     - Sign-off timing of the top: port skew 16.5 ps against 44 ps
+     - Sign-off timing of the top in run SO3: port skew 20.8 ps against 44 ps
      - Passed

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``ack_coalescer`` is delivered as a hard block of 562 x 113 um that sits
+``ack_coalescer`` is delivered as a hard block of 602 x 121.2 um that sits
 between the receive parser to the south and the transmit engine to the
 north. Its descriptor link faces the parser and its record link faces the
 transmit engine, both within the span of the central spine. You connect it to
@@ -77,10 +77,38 @@ the descriptor link opens after the state fill. The parser sees the same
 event as ``desc_ready`` rising. At power-up you can assert both resets
 together and release them in either order.
 
+Slice budgets
+-------------
+
+The slice is closed alone against port budgets of its own, and the top then
+times each slice through its Liberty view. The budgets were set from flat
+timing of the routed levels, as described in the Design specification,
+section Timing budgets. The tables give each group's budget, the share that
+the top side takes on the group's worst path in flat timing (the largest over
+the four slices), the slack of the slice alone against the budget, and the
+flat slack. Paths through the SRAM macros rest on their typical-only timing
+view, so figures on them are estimates.
+
+.. include:: generated/budgets.rst
+
+Clock tables
+------------
+
+The insertion delay runs from the ``clk`` pin to each register or SRAM clock
+pin, in flat timing with every slice's parasitics, late at SS and FF. The
+SRAM rows rest on the macros' typical-only view and are estimates. Skew is
+the spread of the mean arrival over every register of a clock.
+
+.. include:: generated/clocks.rst
+
 Hand-off views
 --------------
 
-Make builds the hand-off views in ``build/handoff/``.
+``make handoff`` gathers the hand-off views of both levels in
+``build/handoff/`` and lists each file in ``MANIFEST.csv`` with its hash,
+the stage and run that made it, and the commit. It fails unless the slice
+views in the hand-off are exactly those that the top was built and signed
+off with.
 
 .. list-table::
    :header-rows: 1
@@ -109,6 +137,21 @@ Make builds the hand-off views in ``build/handoff/``.
 
 The netlist and SPEF are written for each level. For flat timing you read
 the slice's netlist and SPEF once for each of ``u_slice0`` to ``u_slice3``.
+ASAP7 has one set of extraction rules, so the three SPEF files of a level
+differ only by the corner named in them.
+
+The written SDC files read without any helper script. Their port delays name
+a ``-reference_pin``, which is the register clock pin whose arrival lies
+nearest the mean of the block's port registers, so the budgets keep counting
+from the mean clock arrival as described in Clocks above. Read them on the
+block's own netlist with propagated clocks. The Liberty views are written
+without a driving cell on the clock pin, so they time every arc from the
+``clk`` pin itself, and you add your own clock driver. ``clk_reg_phase`` is
+an ordinary input on ``clk`` in both the Liberty views and the SDC, and its
+pin lies beside ``clk`` at the middle of the south edge (Design
+specification, section Pins). Place its source flip-flop near that pin and
+clock it with the block's port registers, because its budget is half the
+``clk`` period.
 
 Floorplan placement
 -------------------

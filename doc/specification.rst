@@ -563,11 +563,14 @@ uncertainty.
      - Half the period
      - Half the period less 25 ps
 
-The slice has port budgets of its own, 450 ps in and out against the mean
-clock arrival at its port registers. They are set in the slice's constraints
-and will be rebudgeted from flat timing. Every path across the slice
-boundary runs from a register on one side to a register on the other, with
-only wire and buffers between them.
+The slice has port budgets of its own, against the mean clock arrival at its
+port registers. They started at 450 ps in and out for every group and were
+then set from flat timing of the routed levels: each group's maximum is the
+top-side share of its worst path plus 50 ps, and its minimum is the earliest
+arrival (or, for an output, the top's hold need) less 20 ps. The Integration
+notes, section Slice budgets, give each group's budget with its slack alone
+and flat. Every path across the slice boundary runs from a register on one
+side to a register on the other, with only wire and buffers between them.
 
 Hold from the spine stations into the inner slices is close to zero at the
 FF corner, because the inner slices are clocked late to match the outer
@@ -601,7 +604,9 @@ their drops add.
 
 The analysis takes 5 mW for each ``fakeram_256x64`` and 3 mW for each
 ``fakeram7_256x32``, which is 23 mW of macro power per slice and 92 mW for the
-block.
+block. The SRAM macros have only a typical timing view and no power model of
+their own, so every power and IR drop figure, and every timing figure on a
+path through a macro, is an estimate.
 
 Scan
 ----
@@ -660,9 +665,40 @@ are these (runs S4, T7 and the sign-off runs in Runs):
    * - Aspect ratio
      - 602 / 121.2 = 4.97
 
+One RTL change was made after freeze. The ingress queues and the event
+queue read their heads with a 5-bit pointer into 22 entries, so pointer
+values past 21 read outside the array and left the read unknown. The
+equivalence check of the placed slice then ended without an answer. Both
+heads are now read as an AND-OR over the entries, which is defined for every
+pointer value. The slice has 25,774 cells at synthesis after the change, and
+its placed netlist is proved equal to the RTL in seconds (run R1 in Runs).
+The outlines did not change.
+
 The slice is 8 um taller than planned so that the die keeps its 5:1 shape at
 the larger cell count. The spine keeps its planned 42 um for fewer top cells
 than planned, so it is less full (46.5% placed, 48.9% routed).
+
+Cells as placed
+---------------
+
+The requirements' 118,000 cells as placed are the synthesized design, four
+slices of about 26,000 cells and a top of about 14,000. Scan flip-flops take
+the place of synthesized flip-flops one for one, so scan adds no cells. The
+figure that compares with the 118,000 is therefore the synthesized logic as
+placed, 114,014 cells in run SO3. The layout adds clock trees, timing repair,
+hold buffers and the scan-enable trees to it. Taps and fill are counted
+apart. ``make cell-classes`` counts the placed cells of each level by class.
+
+.. include:: generated/cell_classes.rst
+
+The earlier layouts (B5 with C2) held 23,902 hold buffers, 20,779 of them on
+scan inputs, because the chains joined flip-flops behind different clock
+gates. The chains are now stitched by clock gate (run R2 in Runs), which
+brought the hold buffers to 6,868 and the cells outside taps and fill from
+about 154,000 to 137,140. The scan-enable trees serve 8,779 scan flip-flops
+in a slice and 3,971 in the top, about one buffer for 17 flip-flops. Only
+the hold buffers were traced to their cause. The clock trees, the repair
+buffers and the scan-enable trees were not analyzed further.
 
 Queue depth
 -----------
