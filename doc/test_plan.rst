@@ -201,8 +201,8 @@ of every register checked) was low at an earlier edge and is high at this
 one. Before that the slice state can be random or unknown, as it is in
 gate-level runs of the top.
 
-The checker runs in these runs, which ``tb/tb.mk`` provides. The lead's
-Makefile includes it after ``tools/tools.mk`` and ``flow/flow.mk``.
+The checker runs in these targets of ``tb/tb.mk``, which the Makefile
+includes and ``make ci`` runs.
 
 .. list-table::
    :header-rows: 1
