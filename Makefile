@@ -53,13 +53,14 @@ ci-layout:
 	done
 	@echo "ci: both levels placed, constrained and proved equal to the RTL"
 
-# Whole sign-off of both levels, then the own checks on the final layouts. The top is made
+# Whole sign-off of both levels, then the own checks on the final layouts. Like the hand-off,
+# it writes only under build/, so that a release run leaves the checkout clean. The top is made
 # in a second make call, which then takes its slice views from the routed slice.
 # Every part runs, and the target fails if any failed.
 .PHONY: signoff
 signoff:
 	$(MAKE) gds-ack_slice
-	$(MAKE) slice-views gds-ack_coalescer doc/images/ack_coalescer.png
+	$(MAKE) slice-views gds-ack_coalescer
 	@status=0; \
 	$(SIGNOFF) run signoff/ack_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(SIGNOFF) run signoff/ack_coalescer.toml -j $(SIGNOFF_JOBS) || status=1; \

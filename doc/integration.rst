@@ -106,7 +106,8 @@ Hand-off views
 
 ``make handoff`` gathers the hand-off views of both levels in
 ``build/handoff/`` and lists each file in ``MANIFEST.csv`` with its hash,
-the stage and run that made it, and the commit. It fails unless the slice
+the stage and run that made it, the commit, and whether the working tree
+was clean or modified when the views were gathered. It fails unless the slice
 views in the hand-off are exactly those that the top was built and signed
 off with.
 

@@ -68,7 +68,10 @@ test-scan-sources: build/ack_coalescer/4_cts.odb
 	@$(call logged,build/ack_coalescer/tests/scan_sources_swapped.log,env $(ack_coalescer_ENV) \
 	  $(PNR_RUN) tests/cases/scan_sources_swapped.tcl)
 
-# Small picture of the routed top for the README, committed with this rule as its generator
+# Small picture of the routed top for the README, committed with this rule as its generator.
+# It is redrawn only on request, because the release runs must leave the checkout clean.
+.PHONY: readme-picture
+readme-picture: doc/images/ack_coalescer.png
 doc/images/ack_coalescer.png: build/ack_coalescer/6_final.odb flow/lib/picture.tcl
 	@mkdir -p $(@D)
 	@$(call logged,build/ack_coalescer/logs/doc_picture.log,env $(ack_coalescer_ENV) \

@@ -147,13 +147,14 @@ $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,ack_coalescer,$(mode),
 $(HANDOFF_DIR)/MANIFEST.csv: handoff-signed $(HANDOFF_WORK)/gds.pass $(HANDOFF_FILES) FORCE
 	@echo "handoff: writing the manifest of run $(HANDOFF_RUN)"
 	@commit=$$(git rev-parse HEAD) || exit 1; \
-	  if [ -n "$$(git status --porcelain)" ]; then commit=$$commit-dirty; fi; \
-	  { echo "file,sha256,stage,run,commit"; \
+	  tree=clean; if [ -n "$$(git status --porcelain)" ]; then tree=modified; fi; \
+	  echo "handoff: commit $$commit, working tree $$tree"; \
+	  { echo "file,sha256,stage,run,commit,tree"; \
 	    for item in $(foreach item,$(HANDOFF_COPIES),$(call handoff_field,$(item),2),$(call handoff_field,$(item),3)) $(HANDOFF_WRITTEN); do \
 	      file=$${item%,*}; stage=$${item##*,}; \
 	      test -s $$file || { echo "handoff: missing $$file" >&2; exit 1; }; \
 	      hash=$$(sha256sum $$file | cut -c1-64); \
-	      echo "$${file#$(HANDOFF_DIR)/},$$hash,$$stage,$(HANDOFF_RUN),$$commit"; \
+	      echo "$${file#$(HANDOFF_DIR)/},$$hash,$$stage,$(HANDOFF_RUN),$$commit,$$tree"; \
 	    done; } > $@.part && mv $@.part $@
 
 # Each hand-off check on a bad input, which it must fail

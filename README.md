@@ -12,7 +12,7 @@ synthesized logic and 137,140 cells in all, taps and fill left out.
 
 ![Routed top level: four slices, the spine in the middle, corridors above and below](doc/images/ack_coalescer.png)
 
-The routed top, 602 x 121.2 um, drawn by `make doc/images/ack_coalescer.png`
+The routed top, 602 x 121.2 um, drawn by `make readme-picture`
 in run SO3.
 
 ## Release 1.0
