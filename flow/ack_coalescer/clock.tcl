@@ -9,10 +9,6 @@ source flow/ack_coalescer/clock_report.tcl
 set_thread_count $::env(THREADS)
 load_corner_stage 3_place 0
 
-# The shared loader finds a fast view by _SS_ in its name, which the slice's views lack, and
-# leaves the fast corner on the slice's SS view (310 ps from clk to evt_data against 174)
-read_liberty -corner fast [string map {_SS.lib _FF.lib} [lindex $::env(MACRO_LIBS) 0]]
-
 # Settings of the tool layer
 source $::env(PNR_HOOKS)
 

@@ -5,10 +5,7 @@ source flow/lib/stages.tcl
 source flow/ack_coalescer/setup.tcl
 source flow/ack_coalescer/clock_report.tcl
 set_thread_count $::env(THREADS)
-load_corner_stage 5_route
-
-# Give the fast corner the slice's FF view, which the shared loader misses
-read_liberty -corner fast [string map {_SS.lib _FF.lib} [lindex $::env(MACRO_LIBS) 0]]
+load_corner_stage 5_3_eco
 
 # Settings of the tool layer
 source $::env(PNR_HOOKS)
@@ -38,7 +35,7 @@ write_verilog -remove_cells {TAPCELL* FILLER*} $::env(BUILD_DIR)/6_final.v
 
 # Time the extracted layout; the stage report leaves the fillers out
 remove_fillers
-extract_parasitics {*}$extract_options -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_extracted_parasitics 6_final
 report_clock_tree 6_final
 report_slice_clocks 6_final
 report_stage 6_final

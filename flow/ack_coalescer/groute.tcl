@@ -9,9 +9,6 @@ source flow/ack_coalescer/scan_sources.tcl
 set_thread_count $::env(THREADS)
 load_corner_stage 4_cts
 
-# Give the fast corner the slice's FF view, which the shared loader misses
-read_liberty -corner fast [string map {_SS.lib _FF.lib} [lindex $::env(MACRO_LIBS) 0]]
-
 # Settings of the tool layer
 source $::env(PNR_HOOKS)
 

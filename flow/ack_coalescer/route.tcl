@@ -6,9 +6,6 @@ source flow/ack_coalescer/setup.tcl
 set_thread_count $::env(THREADS)
 load_corner_stage 5_1_grt
 
-# Give the fast corner the slice's FF view, which the shared loader misses
-read_liberty -corner fast [string map {_SS.lib _FF.lib} [lindex $::env(MACRO_LIBS) 0]]
-
 # Settings of the tool layer
 source $::env(PNR_HOOKS)
 

@@ -1,11 +1,12 @@
 # Procedures of the clock, routing and finishing stages
 
-# Read every library at the slow and the fast corner. The SRAMs have one view, which serves both.
+# Read every library at the slow and the fast corner. The SRAMs have one view, which serves both;
+# a hardened level's view is named LEVEL_SS.lib and has an FF twin.
 proc read_corner_libraries {} {
   define_corners slow fast
   foreach lib [concat $::env(LIBS) $::env(MACRO_LIBS)] {
     read_liberty -corner slow $lib
-    read_liberty -corner fast [string map {_SS_ _FF_} $lib]
+    read_liberty -corner fast [string map {_SS_ _FF_ _SS.lib _FF.lib} $lib]
   }
   set_dont_use $::env(DONT_USE)
 }
@@ -49,10 +50,12 @@ proc load_corner_stage {name {built 1}} {
   set_routing_layers -signal $::min_route_layer-$::max_route_layer -clock $::clock_layers
 }
 
-# Extract the routed wires and hand them to the timer through a SPEF file
+# Extract the routed wires and hand them to the timer through a SPEF file, with the tool
+# layer's extraction options where it sets them
 proc read_extracted_parasitics {name} {
   set spef $::env(BUILD_DIR)/$name.spef
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set options [expr {[info exists ::extract_options] ? $::extract_options : {}}]
+  extract_parasitics {*}$options -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $spef
   read_spef $spef
 }
