@@ -6,6 +6,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/ack_coalescer.mk
 include scripts/checks.mk
+include scripts/clock_power.mk
 include flow/handoff.mk
 include tb/tb.mk
 -include model/model.mk
@@ -41,7 +42,7 @@ ci:
 	@echo "ci: early sign-off of both levels"
 	$(MAKE) -j 2 early-ack_slice early-ack_coalescer
 	@echo "ci: floorplan and scan targets"
-	$(MAKE) check-floorplan-ack_slice check-floorplan-ack_coalescer test-check-floorplan
+	$(MAKE) check-floorplan-ack_slice check-floorplan-ack_coalescer test-check-floorplan test-correlation
 	@echo "ci: all checks passed"
 
 ci-layout:
@@ -53,7 +54,8 @@ ci-layout:
 	done
 	@echo "ci: both levels placed, constrained and proved equal to the RTL"
 
-# Whole sign-off of both levels, then the own checks on the final layouts. Like the hand-off,
+# Whole sign-off of both levels, then the own checks on the final layouts and the flow's
+# correlation with sign-off. Like the hand-off,
 # it writes only under build/, so that a release run leaves the checkout clean. The top is made
 # in a second make call, which then takes its slice views from the routed slice.
 # Every part runs, and the target fails if any failed.
@@ -65,4 +67,6 @@ signoff:
 	$(SIGNOFF) run signoff/ack_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(SIGNOFF) run signoff/ack_coalescer.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) checks SLICE_STAGE=6_final TOP_STAGE=6_final || status=1; \
+	$(MAKE) correlation SLICE_STAGE=6_final TOP_STAGE=6_final || status=1; \
+	$(MAKE) clock-power SLICE_STAGE=6_final TOP_STAGE=6_final || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: some part failed"; fi; exit $$status

@@ -170,11 +170,18 @@ $$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_final.odb flow/lib/merge_gds.py $$($(1)
 	  -rd lef_files="$$(TECH_LEF) $$(CELL_LEFS) $$($(1)_MACRO_LEFS)" -rd gds_files="$$($(1)_GDS_FILES)" \
 	  -rd black_boxes="$$($(1)_BLACK_BOXES)" -rd out_file=$$@ -r flow/lib/merge_gds.py)
 
+# Final timing in each sign-off mode, with the flow's own timer setup
+$(1)_MODE_TIMING := $$(patsubst constraints/$(1)_%.sdc,$$($(1)_DIR)/reports/6_final.mode_%.rows,$$($(1)_MODE_SDCS))
+$$($(1)_DIR)/reports/6_final.mode_%.rows: $$($(1)_DIR)/6_final.odb constraints/$(1)_%.sdc flow/lib/mode_timing.tcl
+	@rm -f $$@
+	@$$(call logged,$$($(1)_DIR)/logs/6_final.mode_$$*.log,env $$($(1)_ENV) MODE=$$* $$(PNR_RUN) flow/lib/mode_timing.tcl)
+
 $$($(1)_DIR)/final.png: $$($(1)_DIR)/6_final.odb flow/lib/picture.tcl
 	@$$(call logged,$$($(1)_DIR)/logs/final_picture.log,env $$($(1)_ENV) DEF=$$($(1)_DIR)/6_final.def \
 	  IMAGE=$$@ $$(PICTURE_RUN) flow/lib/picture.tcl)
 
-.PHONY: cts-$(1) groute-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1)
+.PHONY: cts-$(1) groute-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1) modes-$(1)
+modes-$(1): $$($(1)_MODE_TIMING)
 cts-$(1): $$($(1)_DIR)/4_cts.odb
 groute-$(1): $$($(1)_DIR)/5_1_grt.odb
 route-$(1): $$($(1)_DIR)/5_route.odb

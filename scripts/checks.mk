@@ -16,7 +16,7 @@ CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) LIBS="$(LIBS)" MACRO
 checked = mkdir -p $(dir $(1)) && { { $(2); } 2>&1; echo $$? > $(1).rc; } | grep -v '^read ' | tee $(1); \
   test "$$(cat $(1).rc)" = 0
 
-.PHONY: check-views check-flat check-budgets check-clocks check-targets check-scan check-reset test-checks checks
+.PHONY: check-views check-flat check-scan-enable check-budgets check-clocks check-targets check-scan check-reset test-checks checks
 
 # Netlist and parasitics of each level's stage
 check-views:
@@ -55,6 +55,11 @@ check-flat: check-views
 CLOCK_SESSIONS := $(FLAT_SESSIONS) func_TT shift_TT
 check-clocks: check-views
 	$(call flat_sessions,clocks,$(CLOCK_SESSIONS))
+
+# scan_en with its case analysis removed, to every scan enable and clock-gate test enable:
+# setup at SS and hold at FF, against the shift period and the flow's multicycle budget
+check-scan-enable: check-views
+	$(call flat_sessions,scan_enable,$(FLAT_SESSIONS))
 
 # Top-side share of each slice port group: setup at SS and hold at FF in both modes
 check-budgets: check-views
@@ -126,7 +131,7 @@ check-reset: $(CHECKS_DIR)/cells/kit_cells.v
 	@$(call checked,$(RESET_DIR)/netlist.log,$(call simulate,$(RESET_DIR)/netlist.f,reset_tb,$(RESET_SEED)))
 
 checks:
-	$(MAKE) -k check-flat check-budgets check-clocks check-targets check-scan check-reset
+	$(MAKE) -k check-flat check-scan-enable check-budgets check-clocks check-targets check-scan check-reset
 
 # Each check on a bad input, which it must fail
 TEST_DIR := $(CHECKS_DIR)/tests
@@ -142,6 +147,12 @@ test-checks: check-views $(CHECKS_DIR)/cells/kit_cells.v
 	@$(call expect_failure,flat_budgets,$(TEST_DIR)/budgets.log,^desc_in_share .* FAIL$$,env $(CHECK_ENV) FLAT_REPORT=budgets \
 	  FLAT_MODE=func FLAT_CORNER=SS FLAT_SDC=$(TEST_DIR)/fast_clock.sdc FLAT_RESULTS=$(TEST_DIR)/budgets.rows \
 	  $(PNR_RUN) scripts/flat_timing.tcl)
+	@echo "test-checks: scan_en against a shift period of 1 ns"
+	@sed 's/^set clk_period 10000$$/set clk_period 1000/' constraints/ack_coalescer_shift.sdc > $(TEST_DIR)/fast_shift.sdc
+	@grep -q '^set clk_period 1000$$' $(TEST_DIR)/fast_shift.sdc
+	@$(call expect_failure,flat_scan_enable,$(TEST_DIR)/scan_enable.log,^scan_en_setup_.* FAIL$$,env $(CHECK_ENV) \
+	  FLAT_REPORT=scan_enable FLAT_MODE=shift FLAT_CORNER=SS FLAT_SDC=$(TEST_DIR)/fast_shift.sdc \
+	  FLAT_RESULTS=$(TEST_DIR)/scan_enable.rows $(PNR_RUN) scripts/flat_timing.tcl)
 	@echo "test-checks: slice port groups against a 400 ps clock"
 	@sed 's/-period 888.9 /-period 400 /' constraints/ack_slice_func.sdc > $(TEST_DIR)/slice_fast_clock.sdc
 	@grep -q -- '-period 400 ' $(TEST_DIR)/slice_fast_clock.sdc
@@ -190,6 +201,21 @@ test-checks: check-views $(CHECKS_DIR)/cells/kit_cells.v
 expect_failure = if { $(4); } > $(2) 2>&1; then echo "test-checks: $(1) passed a bad input, see $(2)"; exit 1; fi; \
   grep -E '$(3)' $(2) || { echo "test-checks: $(1) failed, but not with '$(3)', see $(2)"; exit 1; }; \
   echo "test-checks: $(1) failed as expected"
+
+# Flow timing of each level and mode against the sign-off's and the flat check's, after
+# make signoff. It fails where the flow reads a figure more than 5 ps kinder than sign-off.
+.PHONY: correlation test-correlation
+correlation:
+	$(MAKE) modes-ack_slice modes-ack_coalescer
+	@$(call checked,$(CHECKS_DIR)/logs/correlation.log,python3 scripts/correlation.py --build $(BUILD_ROOT) \
+	  --views $(CHECK_VIEWS) --run $(DOC_RUN) --out $(CHECKS_DIR)/correlation)
+
+# Show that the table fails a flow that reads hold 20 ps kinder than sign-off
+test-correlation:
+	@mkdir -p $(TEST_DIR)
+	@$(call expect_failure,correlation,$(TEST_DIR)/correlation.log,ack_coalescer +func +hold +FF .*flow kinder,\
+	  python3 scripts/correlation.py --build tests/cases/correlation/build --views tests/cases/correlation/views \
+	  --run test --out $(TEST_DIR)/correlation)
 
 # Budget and clock tables of the Integration notes, from the flat checks of the final layouts
 DOC_RUN ?= local

@@ -9,9 +9,34 @@ set views [setting CHECK_VIEWS]
 set mode [setting FLAT_MODE]
 set corner [setting FLAT_CORNER]
 set report [setting FLAT_REPORT timing]
-if {$report ni {timing clocks budgets}} { error "flat_timing: FLAT_REPORT is $report, not timing, clocks or budgets" }
+if {$report ni {timing clocks budgets scan_enable}} {
+  error "flat_timing: FLAT_REPORT is $report, not timing, clocks, budgets or scan_enable"
+}
 set results [setting FLAT_RESULTS]
 set sdc [setting FLAT_SDC constraints/ack_coalescer_$mode.sdc]
+
+# Free scan_en for its own timing. Both modes hold it by case analysis, so without this no
+# check times its trees. In functional mode it gets the flow's multicycle budget.
+if {$report eq "scan_enable"} {
+  if {![file readable $sdc]} { error "flat_timing: cannot read $sdc" }
+  set text [read [set file [open $sdc]]]
+  close $file
+  set count [regsub -all -line {^set_case_analysis [01] \[get_ports scan_en\]\s*$} $text {} text]
+  if {$count != 1} { error "flat_timing: expected one case analysis on scan_en in $sdc, found $count" }
+  if {$mode eq "func"} {
+    set setup_text [read [set file [open [setting FLAT_TOP_SETUP flow/ack_coalescer/setup.tcl]]]]
+    close $file
+    if {![regexp -line {^set scan_enable_cycles ([0-9]+)$} $setup_text -> scan_enable_cycles]} {
+      error "flat_timing: no scan_enable_cycles in the top's flow settings"
+    }
+    append text "\nset_multicycle_path -setup -start $scan_enable_cycles -from \[get_ports scan_en\]\n"
+    append text "set_multicycle_path -hold -start [expr {$scan_enable_cycles - 1}] -from \[get_ports scan_en\]\n"
+  }
+  set sdc [file rootname $results].sdc
+  set channel [open $sdc w]
+  puts -nonewline $channel $text
+  close $channel
+}
 set spef_dir [setting FLAT_SPEF_DIR $views]
 set slices {u_slice0 u_slice1 u_slice2 u_slice3}
 set_thread_count [setting THREADS]
@@ -223,6 +248,62 @@ if {$report eq "clocks"} {
   }
 }
 
+
+# Setup at SS and hold at FF from scan_en to the scan enable of every scan flip-flop and the
+# test enable of every clock gate, in the top and in each slice. A pin that no path from
+# scan_en reaches fails.
+if {$report eq "scan_enable"} {
+  set check [expr {$corner eq "SS" ? "max" : "min"}]
+  set name [dict get {max setup min hold} $check]
+  set details [file rootname $results].paths.rpt
+  set pins {}
+  foreach cell [get_cells -hierarchical *] {
+    set lib_cell [get_lib_cells -quiet -of_objects $cell]
+    if {![llength $lib_cell]} continue
+    set master [get_property $lib_cell name]
+    if {![string match SDF* $master] && ![string match ICG* $master]} continue
+    set pin [get_pins -quiet [get_full_name $cell]/SE]
+    if {![llength $pin]} { error "flat_timing: [get_full_name $cell] ($master) has no SE pin" }
+    set level top
+    regexp {^(u_slice[0-9]+)/} [get_full_name $cell] -> level
+    dict lappend pins $level $pin
+  }
+  if {[dict size $pins] != [llength $slices] + 1} {
+    error "flat_timing: scan enables found in [dict keys $pins], not in the top and every slice"
+  }
+  set port [get_ports scan_en]
+  set channel [open $details w]
+  puts $channel "Timing from scan_en with its case analysis removed, mode $mode, corner $corner, [file tail $sdc]"
+  close $channel
+  foreach level [lsort [dict keys $pins]] {
+    set worst ""
+    set worst_pin ""
+    set unreached {}
+    foreach pin [dict get $pins $level] {
+      set paths [find_timing_paths -from $port -to $pin -path_delay $check -group_path_count 1]
+      if {![llength $paths]} {
+        lappend unreached [get_full_name $pin]
+        continue
+      }
+      set slack [get_property [lindex $paths 0] slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+        set worst_pin [get_full_name $pin]
+      }
+    }
+    set count [llength [dict get $pins $level]]
+    row "scan_en_${name}_$level" [format "%s ps at %s" [show $worst] $worst_pin] ">= 0" \
+      [expr {$worst ne "" && $worst >= 0}]
+    row "scan_en_reached_$level" "[expr {$count - [llength $unreached]}] of $count enables" "all" \
+      [expr {![llength $unreached]}]
+    if {[llength $unreached]} { puts "flat_timing: not reached from scan_en: [lrange $unreached 0 9]" }
+    if {$worst_pin ne ""} {
+      report_checks -from $port -to [get_pins $worst_pin] -path_delay $check -format full_clock_expanded \
+        -fields {slew capacitance fanout} >> $details
+    }
+  }
+  puts "flat_timing: worst scan_en path of each level in $details"
+}
 
 # Top-side share of each slice port group. An input's share is its arrival at
 # the first slice pin, an output's is the time from its last slice pin to the
