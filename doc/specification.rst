@@ -258,7 +258,9 @@ is given in the Interface specification, section Clocks.
 
 The two clocks are synchronous, and every path between them is timed as a
 single-cycle path of ``clk``. The design has no asynchronous clock, no
-multicycle path and no false path. The record counters count on ``clk`` and
+multicycle path and no false path in the sign-off's constraints. The
+layout flow alone gives ``scan_en`` a multicycle budget, as section Scan
+enable timing explains. The record counters count on ``clk`` and
 are read by the register block as a synchronous transfer, because a
 one-cycle record strobe on ``clk`` can fall between two ``clk_reg`` edges.
 
@@ -578,6 +580,57 @@ ones. Hold repair covers it. Flat timing reads hold inside a slice a few
 picoseconds worse than the slice's own run does, so the slice flow must keep
 a hold margin for that.
 
+Scan enable timing
+------------------
+
+Both sign-off modes hold ``scan_en`` by case analysis, low in ``func`` and
+high in ``shift``, so neither times its buffer trees. The layout flow leaves
+``scan_en`` free, so that hold repair also sees the shift paths, and gives its
+paths 6 ``clk`` cycles (5.3 ns) of setup, with hold checked at the launching
+edge as for any path. Without this multicycle budget the tree that reaches
+every scan flip-flop and clock gate of the die would have to settle within
+one 888.9 ps cycle, which it does not need to do in use.
+
+The budget is safe because of the integration rule of the Integration
+notes, section Scan: ``scan_en`` is held low in functional mode and changes
+only while the clock runs at the shift period of 10 ns. Its input budget is
+that of the other core ports, half the period: 5 ns of the 10 ns shift
+period, counted from the mean clock arrival at the port registers. A change
+of ``scan_en`` must therefore reach every enable within the other 5 ns less
+the setup uncertainty, and the flow's 5.3 ns bound is no looser than that
+once the half-period input budget is taken from it. Hold on ``scan_en`` is
+the ordinary same-edge check, which no multicycle budget relaxes.
+
+``make check-scan-enable``, part of ``make checks``, times ``scan_en`` with
+the case analysis removed, flat on the extracted routed levels, to every
+flip-flop's SE pin and every clock gate's test enable. In run SO4 it gave
+these worst slacks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``ack_coalescer``'s own enables
+     - Enables in the slices
+   * - Setup at SS, shift period 10 ns
+     - +3,398.6 ps
+     - +3,697.9 to +4,181.2 ps
+   * - Setup at SS, 6 ``clk`` cycles
+     - +3,287.6 ps
+     - +3,586.9 to +4,070.2 ps
+   * - Hold at FF
+     - +75.3 ps
+     - +203.3 to +422.1 ps
+   * - Enables reached
+     - 3,971 of 3,971
+     - 8,889 of 8,889 in each slice
+
+The worst path runs from the port to a flip-flop of the top's event spine in
+about 1.44 ns at SS, through four hold buffers at the port and a chain of
+rebuffers along the spine. The check fails on a negative slack and on an
+enable that no path reaches, and ``make test-checks`` shows it failing on a
+shift period of 1 ns.
+
 Power
 -----
 
@@ -685,7 +738,7 @@ The requirements' 118,000 cells as placed are the synthesized design, four
 slices of about 26,000 cells and a top of about 14,000. Scan flip-flops take
 the place of synthesized flip-flops one for one, so scan adds no cells. The
 figure that compares with the 118,000 is therefore the synthesized logic as
-placed, 114,014 cells in run SO3. The layout adds clock trees, timing repair,
+placed, 114,014 cells in runs SO3 and SO4. The layout adds clock trees, timing repair,
 hold buffers and the scan-enable trees to it. Taps and fill are counted
 apart. ``make cell-classes`` counts the placed cells of each level by class.
 
@@ -695,7 +748,8 @@ The earlier layouts (B5 with C2) held 23,902 hold buffers, 20,779 of them on
 scan inputs, because the chains joined flip-flops behind different clock
 gates. The chains are now stitched by clock gate (run R2 in Runs), which
 brought the hold buffers to 6,868 and the cells outside taps and fill from
-about 154,000 to 137,140. The scan-enable trees serve 8,779 scan flip-flops
+about 154,000 to 137,140 (run SO3). The top's ECO stage added 34 hold
+buffers in run SO4, which the table above counts: 6,902 and 137,174. The scan-enable trees serve 8,779 scan flip-flops
 in a slice and 3,971 in the top, about one buffer for 17 flip-flops. Only
 the hold buffers were traced to their cause. The clock trees, the repair
 buffers and the scan-enable trees were not analyzed further.

@@ -212,6 +212,16 @@ IR drop figures, are estimates.
      - 0
      - 30,344 and 15,764 cells
      - `Release run`_
+   * - SO4
+     - Both levels, one ``make signoff`` and ``make handoff`` from a clean clone of 4e3f539
+     - SIGNOFF PASS at both levels
+     - +40.2 and +53.8
+     - 0
+     - +14.5 and +10.9
+     - 0
+     - 0
+     - 30,344 and 15,798 cells
+     - `Release 1.0.1`_
 
 Slice placement
 ---------------
@@ -607,3 +617,167 @@ order and hold buffers). It stays inside the 595 ps limit.
 layout, so the clone was no longer clean when ``make handoff`` ran, and the
 hand-off manifest names the commit as ``7dfbad1...-dirty``. The picture was
 committed after the run. Nothing else in the clone changed.
+
+Release 1.0.1
+-------------
+
+Run SO4 cloned commit 4e3f539 beside the working checkout, pointed
+``build/`` at an empty folder and ran ``make signoff THREADS=4
+SIGNOFF_JOBS=4 DOC_RUN=SO4`` (61 min), then ``make handoff HANDOFF_RUN=SO4
+THREADS=4``. Both levels gave SIGNOFF PASS (29 and 30 checks), with the
+figures of the table above; the record check compared them with
+``runs/signoff.csv`` and passed. ``make checks``, ``make correlation`` and
+``make clock-power`` ran inside ``make signoff`` and passed. The clone was
+still clean after both commands, and the hand-off manifest gives commit
+4e3f539 with the tree ``clean`` on each of its 47 files. Excerpts are in
+``runs/signoff/SO4/``.
+
+The commit differs from release 1.0 only in the flow and the checks: the
+top's ECO stage, the shared loader's fast view of the slice, the scan-enable
+check, the correlation table and the clock power report. The slice layout
+came out the same as in SO3 (setup +40.2 ps, hold +14.5 ps, 25,674 cells).
+The top differs by the 34 hold buffers of its ECO stage: sign-off reads
+setup +53.8 ps and hold +10.9 ps at FF (SO3: +53.9 and +11.2), flat timing
++30.1 ps setup at SS and +11.7 ps hold at FF (SO3: +31.1 and +11.8), and the
+flat hold buffers are 7,007 cells, 1.56% of the cell area (SO3: 6,973 and
+1.55%). The clock figures did not change: 436.2 ps insertion and 51.3 ps
+skew on ``clk``, 628.4 ps on ``clk_reg``. CI failed at 4e3f539 because the
+ignore rule for the ``build`` link also hid the correlation check's bad-input
+case, whose folder is named ``build``; the next commit tracks it and changes
+no input of the layout.
+
+Top ECO stage
+~~~~~~~~~~~~~
+
+The top now has an ECO stage on the routed, extracted database, as the slice
+has: it reports setup, hold and the slew, capacitance and fanout violators,
+repairs the design's limits, then setup and hold on the extracted wires,
+routes what it added incrementally, extracts again and reports the same
+figures. In SO4 it read, before and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Setup at SS
+     - +45.3 ps
+     - +45.3 ps
+   * - Hold at SS and FF
+     - +43.1 and +11.8 ps
+     - +43.1 and +11.7 ps
+   * - Slew, capacitance and fanout violators
+     - 0, 0, 0
+     - 0, 0, 0
+   * - Cells added
+     -
+     - 34 hold buffers
+
+Nothing violated, but hold repair pads every endpoint to the flow's 10 ps
+hold margin plus the repair's own guard, and 34 endpoints near the margin
+took a buffer each. The hold figure fell by 0.1 ps because the new wires
+moved the worst endpoint. The slice's ECO stage read setup +34.3 and
++34.2 ps and hold +12.0 and +15.0 ps at FF, before and after.
+
+Scan enable on the layout
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-scan-enable`` (part of ``make checks``) times ``scan_en`` flat
+on the extracted routed levels with its case analysis removed. In SO4 it
+passed: setup at SS against the 10 ns shift period +3,398.6 ps at the top's
+enables and +3,697.9 to +4,181.2 ps in the slices, against the flow's 6-cycle
+budget +3,287.6 and +3,586.9 to +4,070.2 ps, hold at FF +75.3 ps and +203.3 to
++422.1 ps, and every enable reached (3,971 in the top, 8,889 in each slice).
+The worst setup path runs from the port through four hold buffers and a
+chain of 16 buffers to ``u_evt_corr3`` in about 1.44 ns. ``make test-checks`` shows the
+check failing on a 1 ns shift period (top -1,101.4 ps). The Specification,
+section Scan enable timing, holds the argument for the flow's exception.
+
+Flow against sign-off
+~~~~~~~~~~~~~~~~~~~~~
+
+``make correlation`` times each level's final database in the flow's own
+session, per mode, and sets it beside the sign-off's figures and the flat
+check's. It fails where the flow reads a slack more than 5 ps kinder than
+the sign-off. In SO4 (slack in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mode, check
+     - Flow
+     - Sign-off
+     - Flow less sign-off
+     - Flat
+   * - ``ack_slice`` func setup SS
+     - 34.2
+     - 40.2
+     - -6.0
+     - 30.1
+   * - ``ack_slice`` func hold SS
+     - 49.2
+     - 48.9
+     - +0.3
+     - 15.5
+   * - ``ack_slice`` func hold FF
+     - 15.0
+     - 14.5
+     - +0.5
+     - 11.7
+   * - ``ack_slice`` shift setup SS
+     - 4524.7
+     - 4526.0
+     - -1.3
+     - 4541.2
+   * - ``ack_coalescer`` func setup SS
+     - 45.3
+     - 53.8
+     - -8.5
+     - 30.1
+   * - ``ack_coalescer`` func hold SS
+     - 43.1
+     - 42.4
+     - +0.7
+     - 15.5
+   * - ``ack_coalescer`` func hold FF
+     - 11.7
+     - 10.9
+     - +0.8
+     - 11.7
+   * - ``ack_coalescer`` shift setup SS
+     - 4580.4
+     - 4578.5
+     - +1.9
+     - 4541.2
+
+Shift-mode hold equals functional hold at each level, because both are set
+by the same scan-input paths. ``build/checks/correlation.txt`` lists the
+worst path of each figure. The flow and the sign-off name the same path in
+every row but two: the slice's hold at FF, where two scan-input paths lie
+within 0.5 ps, and the top's functional setup, where both name a scan input
+into ``u_slice3``.
+
+Both gaps over 5 ps are setup, and the flow is the harsher reader. Their
+cause is the parasitics: the flow's extraction gives the slice 38.75 pF of
+wire capacitance where the sign-off's gives 35.18 pF, about 10% more, and
+2% less resistance. With the sign-off's own SPEF read into the flow's
+session, the flow reads setup +40.1 ps on the slice and +56.0 ps on the top,
+and the same hold. The per-layer resistances of the flow's settings equal
+the sign-off's, and its rules file has one model, so the gap is in the
+capacitance model alone. It makes the flow repair setup a few picoseconds
+harder than needed, and costs no margin.
+
+The hold figures agree within 1 ps. The flat check reads hold a few
+picoseconds worse than either level alone, as the Specification, section
+Timing budgets, expects. The flat figures at FF come from the fast view of
+each cell, not from the slice's abstract.
+
+One fault in the flow's timer setup turned up on the way: the shared loader
+had read the slice's timing view for the slow corner from the fast file,
+which each later top stage then covered by reading the fast view again. The
+loader now maps each corner to its own view, and the stages no longer read
+it twice. With the fast delays at the slow corner the flow read hold at the
+slice ports harsher, not kinder, so no margin had been spent. The gap that the earlier top run read at SS (31.5 ps against
+20.1 ps) came from a build before SO3 that was not kept, and was not seen
+again.
