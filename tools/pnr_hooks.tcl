@@ -6,6 +6,9 @@ set cts_options [list -max_skew $::clock_max_skew]
 if {[info exists ::clock_no_inverters] && $::clock_no_inverters} {
   lappend cts_options -no_inverters
 }
+if {[info exists ::clock_no_hold_wait] && $::clock_no_hold_wait} {
+  lappend cts_options -no_tree_balance
+}
 set extract_options {-for_timing}
 
 # Leave out the repair against switching neighbours, which no limit asks for. At the top's
