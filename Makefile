@@ -68,5 +68,5 @@ signoff:
 	$(SIGNOFF) run signoff/ack_coalescer.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) checks SLICE_STAGE=6_final TOP_STAGE=6_final || status=1; \
 	$(MAKE) correlation SLICE_STAGE=6_final TOP_STAGE=6_final || status=1; \
-	$(MAKE) clock-power SLICE_STAGE=6_final TOP_STAGE=6_final || status=1; \
+	$(MAKE) clock-power test-clock-power SLICE_STAGE=6_final TOP_STAGE=6_final || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: some part failed"; fi; exit $$status

@@ -52,7 +52,7 @@ $(1)_MACRO_LEFS ?= $$(foreach m,$$($(1)_MACROS),$$(PLATFORM_DIR)/lef/$$(m).lef)
 $(1)_MACRO_LIBS ?= $$(foreach m,$$($(1)_MACROS),$$(PLATFORM_DIR)/lib/NLDM/$$(m).lib)
 $(1)_GDS_FILES ?= $$(CELL_GDS)
 $(1)_BLACK_BOXES ?= $$($(1)_MACROS)
-$(1)_PLACE_SCRIPTS = $$(filter-out $$(foreach s,clock groute route eco finish views,flow/$(1)/$$(s).tcl),$$(wildcard flow/$(1)/*.tcl))
+$(1)_PLACE_SCRIPTS = $$(filter-out $$(foreach s,clock groute route eco balance finish views,flow/$(1)/$$(s).tcl),$$(wildcard flow/$(1)/*.tcl))
 $(1)_ENV = LEVEL=$(1) BUILD_DIR=$$($(1)_DIR) SDC=$$($(1)_SDC) \
   MACRO_LEFS="$$($(1)_MACRO_LEFS)" MACRO_LIBS="$$($(1)_MACRO_LIBS)"
 
@@ -147,7 +147,7 @@ $$($(1)_DIR)/5_route.odb: $$($(1)_DIR)/stamps/route
 
 # Hold repair on the extracted routed layout, with an incremental route
 $$($(1)_DIR)/stamps/eco: $$($(1)_DIR)/5_route.odb FORCE
-	@$$(call stamp,$$($(1)_DIR)/5_route.odb $$($(1)_STAGE_INPUTS) flow/$(1)/eco.tcl,$$(LIBS) $$(DONT_USE))
+	@$$(call stamp,$$($(1)_DIR)/5_route.odb $$($(1)_STAGE_INPUTS) flow/$(1)/eco.tcl $$(wildcard flow/$(1)/balance.tcl),$$(LIBS) $$(DONT_USE))
 
 $$($(1)_DIR)/5_3_eco.odb: $$($(1)_DIR)/stamps/eco
 	@rm -f $$@

@@ -134,15 +134,14 @@ proc update_routes {} {
   global_route -start_incremental
 }
 
-# Offset of a group's mean arrival from its aim, on the mean of SS and FF: the slices' flip-flops,
-# or another group's mean less a lead. Wire is a larger share of the slices' trunk than of a
-# delay chain, so the trunk is relatively slower at FF, and sizing a chain on the mean of the
-# corners splits that error between them.
+# Offset of a group's mean arrival from its aim, on the mean over the balance corners: the
+# slices' flip-flops, or another group's mean less a lead. Wire is a larger share of the
+# slices' trunk than of a delay chain, so the trunk is relatively slower at FF.
 proc group_gap {pins {reference {}} {lead 0}} {
   set gap 0.0
-  foreach corner {slow fast} {
+  foreach corner $::clock_balance_corners {
     set aim [expr {[llength $reference] ? [mean_arrival $reference $corner] - $lead : [slice_flops $corner]}]
-    set gap [expr {$gap + ($aim - [mean_arrival $pins $corner]) / 2}]
+    set gap [expr {$gap + ($aim - [mean_arrival $pins $corner]) / [llength $::clock_balance_corners]}]
   }
   return $gap
 }
@@ -152,7 +151,7 @@ proc group_gap {pins {reference {}} {lead 0}} {
 # mean, and is clocked divider_lead ps ahead of it to bring clk_reg that much earlier. Its tap
 # hangs from the spine's chain, as far along as it stays early, so that clk and clk_reg share
 # most of their clock path and timing between them loses less to derates.
-set delay_cell BUFx2_ASAP7_75t_L
+set delay_cell $clock_delay_cell
 set spine_chain {}
 foreach name {spine west_south west_north east_south east_north divider} {
   set pins [expr {$name eq "divider" ? [list [pin_name $divider]] : [dict get $groups $name]}]
@@ -193,8 +192,8 @@ foreach name {spine west_south west_north east_south east_north divider} {
       error "clock: a delay cell on the $name tap gained nothing"
     }
   }
-  puts [format "clock: %s tap, %d delay cells, %.1f ps before its aim on the mean of SS and FF" \
-    $name $count [group_gap $pins $reference $lead]]
+  puts [format "clock: %s tap, %d delay cells, %.1f ps before its aim at %s" \
+    $name $count [group_gap $pins $reference $lead] [join $::clock_balance_corners " and "]]
 }
 # Keep the trunk as built
 foreach inst $trunk_cells {

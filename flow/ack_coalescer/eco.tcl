@@ -5,6 +5,8 @@ source flow/lib/stages.tcl
 source flow/ack_coalescer/setup.tcl
 source flow/ack_coalescer/regions.tcl
 source flow/ack_coalescer/scan_sources.tcl
+source flow/ack_coalescer/clock_report.tcl
+source flow/ack_coalescer/balance.tcl
 set_thread_count $::env(THREADS)
 load_corner_stage 5_route
 
@@ -32,6 +34,18 @@ proc report_eco {when} {
 read_extracted_parasitics 5_route
 report_eco before
 set cells_before [llength [[ord::get_db_block] getInsts]]
+
+# Balance the clock taps on the extracted wires and route the changes
+report_taps before
+global_route -start_incremental
+balance_taps $clock_delay_cell $divider_lead
+adopt_free_cells
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $::env(BUILD_DIR)/reports/5_3_balance.drc.rpt -droute_end_iter 64 -verbose 1
+read_extracted_parasitics 5_3_balance
+report_taps after
+report_eco "after the clock taps"
 
 # Repair limits, setup and hold on the extracted wires, then place the new cells in their
 # regions and route them

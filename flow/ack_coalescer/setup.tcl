@@ -72,9 +72,19 @@ set clock_layers M5-M6
 set clock_max_skew 30
 set clock_no_inverters 1
 
+# Build each tree as early as it can be. The tree builder otherwise delayed clk_reg's tree by
+# up to 53 ps to spare hold buffers on paths from clk, which made clk_reg 645 ps late at SS.
+set clock_no_hold_wait 1
+
+# Corners on whose mean arrival the taps are balanced against the slices' flip-flops. The
+# insertion and skew aims are judged at SS, where the delay cells are relatively slower than
+# the slices' wire, so a balance on the mean of SS and FF left the spine 26 ps late at SS.
+set clock_balance_corners {slow}
+set clock_delay_cell BUFx2_ASAP7_75t_L
+
 # The clk_reg divider's lead on the spine's registers, in ps, inside the 44 ps that sign-off
 # allows a port register (5% of the period)
-set divider_lead 25
+set divider_lead 35
 
 # The flow leaves scan_en free and gives its paths 6 clk cycles (5.3 ns), so that its tree
 # across the die stays bounded. The specification holds scan_en low in functional mode, and

@@ -32,6 +32,37 @@ foreach inst [$block getInsts] {
 set_dont_touch [get_cells $clock_gates]
 puts "clock: [llength $clock_gates] clock gates kept as they are"
 
+# Move each clock gate to the middle of its flip-flops. Placement leaves a gate on the edge of
+# their box nearest its enable logic, since the gated net is no shorter inside the box. The tree
+# then ran a trunk of about 25 um from each gate, and the rest of the tree was padded to match.
+set moved 0.0
+foreach name $clock_gates {
+  set inst [$block findInst $name]
+  set sum_x 0.0
+  set sum_y 0.0
+  set loads 0
+  foreach term [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$term isInputSignal]} continue
+    set box [[$term getInst] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr loads
+  }
+  if {!$loads} {
+    error "clock: clock gate $name drives no flip-flops"
+  }
+  set master [$inst getMaster]
+  lassign [$inst getLocation] old_x old_y
+  set x [expr {round($sum_x / $loads - [$master getWidth] / 2.0)}]
+  set y [expr {round($sum_y / $loads - [$master getHeight] / 2.0)}]
+  set moved [expr {$moved + abs($x - $old_x) + abs($y - $old_y)}]
+  $inst setLocation $x $y
+}
+detailed_placement
+estimate_parasitics -placement
+puts [format "clock: clock gates moved to the middle of their flip-flops, %.1f um each on average" \
+  [expr {$moved / [llength $clock_gates] / [[ord::get_db_tech] getDbUnitsPerMicron]}]]
+
 # Build the tree
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   {*}$cts_options

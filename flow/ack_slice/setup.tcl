@@ -44,7 +44,10 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_layers M5-M6
-set clock_max_skew 25
+# The tree builder keeps 41 to 44 ps of the skew limit back for legalizing and routing, and wants
+# a limit of 49 to 53 ps. Under that it balances the tree to a few ps by splitting its leaves,
+# which took a third more buffers and 25 ps more insertion delay.
+set clock_max_skew 55
 
 # Timing repair, in ps
 set setup_margin 20
