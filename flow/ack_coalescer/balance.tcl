@@ -131,8 +131,9 @@ proc balance_taps {delay_cell lead} {
   set step [expr {$step / max($cells, 1)}]
   puts [format "balance: slices' flip-flops at %.1f ps, a delay cell %.1f ps" $aim $step]
 
-  # Delay the early slices towards the latest, then bring the top's registers onto the
-  # slices' flip-flops as they will be
+  # Delay a slice by whole delay cells only where it is that much earlier than the latest,
+  # since the fine balance brings the slices together by their drivers' twins; then bring the
+  # top's registers onto the slices' flip-flops as they will be
   set changes {}
   set flops {}
   foreach slice [slice_names] {
@@ -141,7 +142,7 @@ proc balance_taps {delay_cell lead} {
   set latest [tcl::mathfunc::max {*}[dict values $flops]]
   set aim 0.0
   dict for {slice arrival} $flops {
-    set count [expr {round(($latest - $arrival) / $step)}]
+    set count [expr {int(floor(($latest - $arrival) / $step))}]
     dict set changes $slice $count
     set aim [expr {$aim + ($arrival + $count * $step) / [dict size $flops]}]
   }
@@ -155,17 +156,44 @@ proc balance_taps {delay_cell lead} {
   set divider [balance_arrival [list u_clk_div.phase_q\$_DFF_P_/CLK]]
   set hung [[[[tap_driver divider] findITerm A] getNet] getName]
   set spine_chain [tap_chain spine]
+  set rehang ""
   for {set i 0} {$i < -[dict get $changes spine]} {incr i} {
     set removed [lindex $spine_chain end-$i]
     if {[[[$removed findITerm Y] getNet] getName] eq $hung} {
       set divider [expr {$divider - $step}]
       set hung [[[$removed findITerm A] getNet] getName]
+    } elseif {[[[$removed findITerm A] getNet] getName] eq $hung} {
+      # The removed cell's loads, the spine's tree, would join the divider's net and slow it
+      # (11 ps later in a trial where 20 ps earlier was meant), so the divider's tap moves one
+      # cell up the chain
+      set before [lindex $spine_chain end-[expr {$i + 1}]]
+      if {$before eq ""} { set before [tap_driver spine] }
+      set hung [[[$before findITerm A] getNet] getName]
+      set divider [expr {$divider - $step}]
+      set rehang $hung
     }
   }
   dict set changes divider [expr {round(($spine - $lead - $divider) / $step)}]
+  puts [format "balance: the spine at %.1f ps and the divider at %.1f ps as they will be, the divider's tap on %s" \
+    $spine $divider $hung]
 
   # Apply the changes
   dict for {name count} $changes {
+    if {$name eq "divider" && $rehang ne ""} {
+      set block [ord::get_db_block]
+      set driver [tap_driver divider]
+      set term [$driver findITerm A]
+      set old_net [$term getNet]
+      set new_net [$block findNet $rehang]
+      $driver setDoNotTouch 0
+      $term disconnect
+      $term connect $new_net
+      $driver setDoNotTouch 1
+      foreach net [list $old_net $new_net] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      }
+      puts "balance: the divider's tap moved from [$old_net getName] to $rehang"
+    }
     for {set i 0} {$i < $count} {incr i} { add_delay_cell $name $delay_cell }
     for {set i 0} {$i < -$count} {incr i} { remove_delay_cell $name }
     puts "balance: $name tap, [format %+d $count] delay cells"
@@ -194,5 +222,112 @@ proc report_taps {when} {
     lappend text [format "%s %+.1f" $slice \
       [expr {[balance_arrival [list $slice/clk]] + [balance_flops_of $slice] - $aim}]]
   }
+  set divider [balance_arrival [list u_clk_div.phase_q\$_DFF_P_/CLK]]
+  lappend text [format "divider %+.1f (%.1f ps ahead of the spine)" [expr {$divider - $aim}] \
+    [expr {[balance_arrival [dict get $groups spine]] - $divider}]]
   puts "balance: $when, ps after the slices' flip-flops: [join $text {, }]"
+}
+
+# Threshold-voltage twin of a cell's master: the same footprint and pins, so that a swap needs no
+# new wires and is timed on the extracted ones at once
+proc vt_twin {master vt} {
+  if {![regsub {_ASAP7_75t_(SL|L|R)$} $master "_ASAP7_75t_$vt" twin]} {
+    error "balance: $master has no threshold-voltage suffix"
+  }
+  return $twin
+}
+
+proc swap_vt {inst vt} {
+  set twin [vt_twin [[$inst getMaster] getName] $vt]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  replace_cell [$inst getName] $twin
+  $inst setDoNotTouch $kept
+}
+
+proc cell_vt {inst} {
+  regexp {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> vt
+  return $vt
+}
+
+# A slice's flip-flops over the balance corners, from its pin's arrival and its view
+proc slice_arrival {slice} {
+  expr {[balance_arrival [list $slice/clk]] + [balance_flops_of $slice]}
+}
+
+# Fine balance on the routed and extracted taps, by threshold-voltage swaps alone, each timed on
+# the extracted wires. A delay cell moves a tap by some 17 to 22 ps, so the taps stood up to
+# 10 ps apart after it, and the two slices on each side of the spine up to 10 ps from the other
+# two, which left the flat skew at 35.9 ps. Each slice's trunk driver takes the twin (SL, L or
+# R) that brings the four slices closest together; each group's and the divider's delay cells
+# then go one at a time to a faster or slower twin while that brings the group nearer its aim.
+proc fine_balance_taps {lead} {
+  set slices [slice_names]
+  set options {}
+  foreach slice $slices {
+    set driver [tap_driver $slice]
+    set vt0 [cell_vt $driver]
+    set arrivals {}
+    foreach vt {SL L R} {
+      swap_vt $driver $vt
+      dict set arrivals $vt [slice_arrival $slice]
+    }
+    swap_vt $driver $vt0
+    dict set options $slice $arrivals
+  }
+  # Every choice of twins, the closest together first, then the earliest
+  set best {}
+  set best_spread 1e9
+  set best_latest 1e9
+  foreach a {SL L R} {
+    foreach b {SL L R} {
+      foreach c {SL L R} {
+        foreach d {SL L R} {
+          set choice [dict create {*}[join [lmap slice $slices vt [list $a $b $c $d] { list $slice $vt }]]]
+          set values [lmap slice $slices { dict get $options $slice [dict get $choice $slice] }]
+          set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+          set latest [tcl::mathfunc::max {*}$values]
+          if {$spread < $best_spread - 0.5 || ($spread < $best_spread + 0.5 && $latest < $best_latest)} {
+            set best $choice
+            set best_spread $spread
+            set best_latest $latest
+          }
+        }
+      }
+    }
+  }
+  dict for {slice vt} $best {
+    swap_vt [tap_driver $slice] $vt
+    puts [format "balance: %s driver to %s, flip-flops at %.1f ps" $slice $vt [slice_arrival $slice]]
+  }
+  set aim [balance_flops]
+  puts [format "balance: slices' flip-flops %.1f ps apart, at %.1f ps on their mean" $best_spread $aim]
+
+  # Groups, the spine first since the divider hangs from its chain
+  set groups [clock_groups]
+  foreach name {spine west_south west_north east_south east_north divider} {
+    if {$name eq "divider"} {
+      set pins [list u_clk_div.phase_q\$_DFF_P_/CLK]
+      set target [expr {[balance_arrival [dict get $groups spine]] - $lead}]
+    } else {
+      set pins [dict get $groups $name]
+      set target $aim
+    }
+    set gap [expr {$target - [balance_arrival $pins]}]
+    set vt [expr {$gap > 0 ? "R" : "SL"}]
+    set swaps 0
+    # The last cells of a chain first, so that the divider's hang point on the spine moves last
+    foreach inst [lreverse [tap_chain $name]] {
+      if {[cell_vt $inst] ne "L"} continue
+      swap_vt $inst $vt
+      set new_gap [expr {$target - [balance_arrival $pins]}]
+      if {abs($new_gap) >= abs($gap)} {
+        swap_vt $inst L
+        break
+      }
+      set gap $new_gap
+      incr swaps
+    }
+    puts [format "balance: %s tap, %d delay cells to %s, %+.1f ps from its aim" $name $swaps $vt [expr {-$gap}]]
+  }
 }

@@ -44,6 +44,8 @@ detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $::env(BUILD_DIR)/reports/5_3_balance.drc.rpt -droute_end_iter 64 -verbose 1
 read_extracted_parasitics 5_3_balance
+report_taps "after the delay cells"
+fine_balance_taps $divider_lead
 report_taps after
 report_eco "after the clock taps"
 

@@ -83,8 +83,10 @@ set clock_balance_corners {slow}
 set clock_delay_cell BUFx2_ASAP7_75t_L
 
 # The clk_reg divider's lead on the spine's registers, in ps, inside the 44 ps that sign-off
-# allows a port register (5% of the period)
-set divider_lead 35
+# allows a port register (5% of the period). It brings clk_reg that much earlier, but the
+# divider is a clk flip-flop too, and with the taps balanced to a few ps it is the earliest one:
+# at 35 ps it set the flat clk skew, and at 15 ps clk skew and clk_reg insertion both keep a margin.
+set divider_lead 15
 
 # The flow leaves scan_en free and gives its paths 6 clk cycles (5.3 ns), so that its tree
 # across the die stays bounded. The specification holds scan_en low in functional mode, and
