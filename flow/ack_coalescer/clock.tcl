@@ -104,6 +104,20 @@ foreach side {west east} first {0 2} offset {-4 4} {
 }
 detailed_placement
 
+# The clk_reg divider, the inverter after it and the buffer that defines clk_reg start clk_reg's
+# tree, so their delay is clock insertion, and it is also the hold that every path from clk into
+# clk_reg's registers must cover. They take their SLVT twins.
+set reg_input [[[$block findInst u_clk_div.u_buf] findITerm A] getNet]
+set inverter [[$reg_input getFirstOutput] getInst]
+foreach inst [list [$divider getInst] $inverter [$block findInst u_clk_div.u_buf]] {
+  set master [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_(R|L)$} $master "_ASAP7_75t_$clock_generator_vt" twin]} {
+    error "clock: [$inst getName] is $master, with no twin"
+  }
+  replace_cell [$inst getName] $twin
+  puts "clock: [$inst getName] from $master to $twin"
+}
+
 # Build the trees below the taps and clk_reg's own tree
 set tree_nets [list [$reg_net getName]]
 foreach name {spine west_south west_north east_south east_north} {

@@ -82,6 +82,9 @@ set clock_no_hold_wait 1
 set clock_balance_corners {slow}
 set clock_delay_cell BUFx2_ASAP7_75t_L
 
+# Threshold voltage of the clk_reg divider, its inverter and the buffer that defines clk_reg
+set clock_generator_vt SL
+
 # The clk_reg divider's lead on the spine's registers, in ps, inside the 44 ps that sign-off
 # allows a port register (5% of the period). It brings clk_reg that much earlier, but the
 # divider is a clk flip-flop too, and with the taps balanced to a few ps it is the earliest one:
