@@ -188,7 +188,7 @@ number returns it unchanged.
 that the layout times for 6 ``clk`` cycles at the functional period
 (5.3 ns), which is shorter than the 10 ns period of shift mode. Hold
 ``scan_en`` low in functional mode, and change it only with the clock at
-the shift period. On the routed levels of run SO4 the tree settles within
-about 1.44 ns at SS, and its worst setup slack against the shift period is
-+3,398.6 ps; the Specification, section Scan enable timing, gives the
+the shift period. On the routed levels of run SO6 the tree settles within
+about 1.40 ns at SS, and its worst setup slack against the shift period is
++3,437.2 ps; the Specification, section Scan enable timing, gives the
 figures and the argument.

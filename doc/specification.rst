@@ -493,6 +493,35 @@ in its timing view, so that the flip-flops of all four slices are clocked
 together. ``clk_reg`` has its own tree from the buffer after the divider to
 the register block and chain 16.
 
+The trunk has one driver for each slice clock pin and one tap for each group
+of the top's registers: the spine, the four corridor stations and the
+divider. Each group's tap carries a chain of delay cells (LVT ``BUFx2``).
+The clock stage sizes the chains at SS, where the limits are judged, on the
+global routes, and builds the trees below the taps as early as they can be,
+without delaying a tree to spare hold buffers. The divider is clocked 15 ps
+ahead of the spine's registers, which brings ``clk_reg`` that much earlier
+and stays inside the 44 ps that the sign-off allows a port register. The
+divider flip-flop, the inverter after it and ``u_clk_div.u_buf`` are SLVT,
+because their delay is part of the ``clk_reg`` insertion and of the hold that
+every path from ``clk`` into the register block must cover. After
+detailed routing the taps stand up to 56 ps apart (run SO6), so the top's ECO stage
+measures them again on the extracted wires: first it adds or removes whole
+delay cells (17 to 22 ps each), routes the change and extracts again; then it
+swaps cells for their SLVT or RVT twins, which have the same footprint and
+need no new wires. Each slice's trunk driver takes the twin that brings the
+four slices closest together, and each chain's cells change twin while that
+brings the group nearer the slices' flip-flops. In run SO6 the slices came
+within 0.8 ps of each other, and the groups stood 6.1 ps before to 1.7 ps
+after the slices' flip-flops; no group's first swap read nearer, for a
+reason not yet found, so the groups kept their whole-cell balance.
+
+In a slice, each clock gate is moved to the middle of its flip-flops before
+the tree is built, since placement leaves a gate on the edge of their box
+nearest its enable logic. The tree builder's skew limit in the slice is
+55 ps: the builder keeps 41 to 44 ps of the limit back for legalization and
+routing, and under that it splits its leaves to balance the tree to a few
+ps, which took a third more buffers and about 25 ps more insertion delay.
+
 In a slice, the tree builder would put the SRAM clock pins on a separate
 macro tree. The slice flow disconnects them before the tree is built and
 hangs them on the register tree afterwards, level with the bank flip-flops
@@ -603,7 +632,7 @@ the ordinary same-edge check, which no multicycle budget relaxes.
 
 ``make check-scan-enable``, part of ``make checks``, times ``scan_en`` with
 the case analysis removed, flat on the extracted routed levels, to every
-flip-flop's SE pin and every clock gate's test enable. In run SO4 it gave
+flip-flop's SE pin and every clock gate's test enable. In run SO6 it gave
 these worst slacks:
 
 .. list-table::
@@ -613,14 +642,14 @@ these worst slacks:
      - ``ack_coalescer``'s own enables
      - Enables in the slices
    * - Setup at SS, shift period 10 ns
-     - +3,398.6 ps
-     - +3,697.9 to +4,181.2 ps
+     - +3,437.2 ps
+     - +3,800.1 to +4,351.8 ps
    * - Setup at SS, 6 ``clk`` cycles
-     - +3,287.6 ps
-     - +3,586.9 to +4,070.2 ps
+     - +3,326.1 ps
+     - +3,689.0 to +4,240.7 ps
    * - Hold at FF
-     - +75.3 ps
-     - +203.3 to +422.1 ps
+     - +45.6 ps
+     - +118.8 to +372.6 ps
    * - Enables reached
      - 3,971 of 3,971
      - 8,889 of 8,889 in each slice
@@ -738,7 +767,8 @@ The requirements' 118,000 cells as placed are the synthesized design, four
 slices of about 26,000 cells and a top of about 14,000. Scan flip-flops take
 the place of synthesized flip-flops one for one, so scan adds no cells. The
 figure that compares with the 118,000 is therefore the synthesized logic as
-placed, 114,014 cells in runs SO3 and SO4. The layout adds clock trees, timing repair,
+placed, 114,014 cells in runs SO3 and SO4 and 113,990 in run SO6 (release 1.1),
+whose clock trees and repair removed a few more synthesized buffers. The layout adds clock trees, timing repair,
 hold buffers and the scan-enable trees to it. Taps and fill are counted
 apart. ``make cell-classes`` counts the placed cells of each level by class.
 
@@ -749,9 +779,13 @@ scan inputs, because the chains joined flip-flops behind different clock
 gates. The chains are now stitched by clock gate (run R2 in Runs), which
 brought the hold buffers to 6,868 and the cells outside taps and fill from
 about 154,000 to 137,140 (run SO3). The top's ECO stage added 34 hold
-buffers in run SO4, which the table above counts: 6,902 and 137,174. The scan-enable trees serve 8,779 scan flip-flops
+buffers in run SO4: 6,902 and 137,174. Release 1.1's shorter clock
+distribution (run SO6, which the table above counts) brought the clock tree
+cells from 4,381 to 2,923 and the hold buffers to 6,721 by this count, most of
+the drop at the top, where paths from ``clk`` into the register block had
+needed them (Runs, section Clock distribution). The scan-enable trees serve 8,779 scan flip-flops
 in a slice and 3,971 in the top, about one buffer for 17 flip-flops. Only
-the hold buffers were traced to their cause. The clock trees, the repair
+the hold buffers and the clock trees were traced to their cause. The repair
 buffers and the scan-enable trees were not analyzed further.
 
 Queue depth
@@ -784,5 +818,7 @@ Corners and modes
 
 The clock uncertainty is 25 ps for setup and 10 ps for hold, and the on-chip
 variation derate is 5%, early and late, on cells and nets. The modes are
-``func`` and ``shift``. The flip-flops are RVT. LVT and SLVT cells serve
-timing repair, with SLVT at most 35% of the cells.
+``func`` and ``shift``. The flip-flops are RVT, except the ``clk_reg``
+divider, which belongs to the ``clk_reg`` tree and is SLVT (section Clock
+tree). LVT and SLVT cells serve timing repair, with SLVT at most 35% of the
+cells.

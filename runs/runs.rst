@@ -222,6 +222,36 @@ IR drop figures, are estimates.
      - 0
      - 30,344 and 15,798 cells
      - `Release 1.0.1`_
+   * - K0 to K9
+     - Working builds of the clock distribution
+     - GDS and ``make check-clocks``
+     - see the record
+     -
+     -
+     -
+     -
+     -
+     - `Clock distribution`_
+   * - SO5
+     - Both levels, one ``make signoff`` from a clean clone of faaeb08
+     - SIGNOFF PASS on the slice; the top failed only its record
+     - +40.0 and +72.9
+     - 0
+     - +13.0 and +12.0
+     - 0
+     - 0
+     - 29,987 and 15,526 cells
+     - `Release 1.1`_
+   * - SO6
+     - Both levels, one ``make signoff`` and ``make handoff`` from a clean clone of 4f5ab86
+     - SIGNOFF PASS at both levels
+     - +40.0 and +72.9
+     - 0
+     - +13.0 and +12.0
+     - 0
+     - 0
+     - 29,987 and 15,526 cells
+     - `Release 1.1`_
 
 Slice placement
 ---------------
@@ -781,3 +811,265 @@ it twice. With the fast delays at the slow corner the flow read hold at the
 slice ports harsher, not kinder, so no margin had been spent. The gap that the earlier top run read at SS (31.5 ps against
 20.1 ps) came from a build before SO3 that was not kept, and was not seen
 again.
+
+Clock distribution
+------------------
+
+Release 1.1 changes only the physical implementation of the clocks. The aim
+was a slice tree of at most 700 cells, ``clk`` insertion of at most 400 ps,
+``clk`` skew of at most 35 ps and ``clk_reg`` insertion of at most 600 ps,
+flat at SS, at unchanged margins, and clock network power per level 10%
+below release 1.0. Each trial build below is a working-tree build at four
+threads; K1 to K3 were not kept, and their figures are those the flow and
+``make check-clocks`` printed at the time. K0 rebuilt the flow of release 1.0.1 (4e3f539) to compare
+with; its top had SO4's 583 hold buffers. K4, K7 and K9 are the flows of
+commits 1eb8881, f0c6422 and faaeb08. Two release tries, at 1eb8881 and
+f0c6422, rebuilt K4's and K7's netlists bit for bit and were stopped during
+their sign-off, once K4 showed the skew at 35.9 ps and K9 the cure for the
+hold buffers (the first had passed the slice's sign-off). Runs SO5 and SO6
+rebuilt K9's figures exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Change
+     - Slice tree cells
+     - ``clk`` insertion (ps)
+     - ``clk`` skew (ps)
+     - ``clk_reg`` insertion (ps)
+   * - SO3 (1.0)
+     - as released
+     - 1,049
+     - 436.2
+     - 51.3
+     - 628.4
+   * - K1
+     - slice: clock gates moved to their flip-flops, skew limit 55 ps
+     - 679
+     - 386.7
+     - 42.3
+     - 645.4
+   * - K2
+     - top: trees without hold-driven delay, chains sized at SS, divider lead 35 ps
+     - 679
+     - 386.3
+     - 57.1
+     - 581.7
+   * - K3
+     - top ECO: taps moved by whole delay cells on extracted wires
+     - 679
+     - not measured
+     - not measured
+     - not measured
+   * - K4
+     - a slice tap's delay cell before its driver (1eb8881)
+     - 679
+     - 392.1
+     - 35.9
+     - 592.8
+   * - K5
+     - slice drivers and delay cells swapped for their Vt twins
+     - 679
+     - 378.1
+     - 34.1
+     - 574.8
+   * - K6
+     - divider lead 15 ps
+     - 679
+     - 380.3
+     - 28.0
+     - 585.5
+   * - K7
+     - divider's tap moved up the spine's chain with the spine's last cell (f0c6422)
+     - 679
+     - 380.3
+     - 30.8
+     - 575.8
+   * - K8
+     - divider flip-flop and its inverter LVT
+     - 679
+     - 380.5
+     - 31.3
+     - 540.2
+   * - K9
+     - divider, inverter and ``u_clk_div.u_buf`` SLVT (faaeb08)
+     - 679
+     - 378.7
+     - 29.4
+     - 516.3
+
+Slice tree (K1). The slice's tree had 1,049 buffers and reached its
+flip-flops 283.4 ps after the clock pin at SS in the clock stage. Two causes
+stood behind it. The tree builder's skew limit was 25 ps, and the builder
+keeps 41 to 44 ps of the limit back for legalization and routing; under
+that, it split its leaves to balance the tree to a few ps. And placement had
+left each of the 110 clock gates on the edge of its flip-flops' box nearest
+its enable logic, so the tree ran a trunk of about 25 um from each gate and
+padded the rest of the tree to match. Moving each gate to the middle of its
+flip-flops (26.0 um on average) and a limit of 55 ps gave 679 buffers and
+244.8 ps, and flat ``clk`` insertion fell by 50 ps. The slice's setup and
+hold are shown under Release 1.1.
+
+Top trees (K2). The tree builder had delayed the ``clk_reg`` tree by up to
+53 ps to spare hold buffers on paths from ``clk``, which made ``clk_reg``
+645.4 ps late. Building every tree as early as it can be, and sizing the
+delay chains at SS instead of on the mean of SS and FF (which had left the
+spine 26 ps late at SS), brought ``clk_reg`` to 581.7 ps. The skew grew to
+57.1 ps: the taps had been balanced on global routes, and after detailed
+routing they stood 13 to 38 ps apart.
+
+Taps on the extracted wires (K3, K4). The top's ECO stage now measures each
+tap on the extracted routed wires before it repairs anything, adds or
+removes whole delay cells (a cell moves a tap by 17 to 22 ps), routes the
+change incrementally and extracts again. In K3 a delay cell after a slice
+tap's ``BUFx12f`` driver slowed the slice's clock slew, and with it the
+slice's own tree, so the slice moved 36 ps instead of 20; the cell now goes
+before the driver. In K4 the whole-cell steps left the east slices 10 ps
+after the west ones, and the flat ``clk`` skew at 35.9 ps.
+
+Threshold-voltage twins (K5 to K7). A cell's SLVT, LVT and RVT twins share
+footprint and pins, so a swap needs no new wire and is timed at once on the
+extracted parasitics. The ECO stage now tries each twin on each slice's
+trunk driver, keeps the choice that brings the four slices closest together
+(1.4 ps in K7, 0.8 ps in SO6), and then swaps the groups' delay cells one
+at a time while that brings each group nearer the slices' flip-flops. In SO6
+no group's first swap read nearer, so the groups kept their whole-cell
+balance, 6.1 ps before to 1.7 ps after the slices; the divider's chain did
+take six SLVT twins in K6. Why the groups' swaps gain nothing was not
+found, and is listed in the README. In K5 the groups came
+within 6 ps of the slices, and the divider, which is a ``clk`` flip-flop
+too, became the earliest ``clk`` sink and set the skew. With a lead of 15 ps
+(K6) the divider's tap ended only 4.9 ps ahead of the spine: removing the
+spine's last delay cell had joined the spine's tree to the divider's net,
+which made the divider 11 ps later instead of 20 ps earlier. K7 moves the
+divider's tap one cell up the chain in that case, and the divider ends
+17.3 ps ahead of the spine, within 2.3 ps of its aim.
+
+Hold buffers (K7 to K9). K7 met the four clock aims but had 7,151 hold
+buffers flat against 6,973 in release 1.0. Counted by where each chain ends
+and traced forward to the register it serves, the top's hold buffers into
+``u_axi_regs`` had grown from 272 (K0) to 474, while
+every other destination lost a few. Those are paths from ``clk`` into
+``clk_reg``'s registers. ``clk_reg`` arrives about 215 ps after ``clk`` at the
+top's registers: the divider's own clock path, then its clock-to-output
+(94 ps at SS), an inverter and ``u_clk_div.u_buf``, and a two-level tree. In
+release 1.0 the top's late ``clk`` registers (377.9 to 436.2 ps) had hidden
+this; clocked with the slices (345 to 371 ps in K7), they launch 33 to 65 ps
+earlier, and the hold that those paths need grew by as much. The divider, its inverter and
+``u_clk_div.u_buf`` are the start of ``clk_reg``'s tree, and their SLVT
+twins took 59.5 ps off ``clk_reg`` (K9). The hold buffers into
+``u_axi_regs`` fell from 474 to 91, the top's from 676 to 289, and the flat
+count to 6,763. The flip-flops stay RVT otherwise.
+
+The tree stage was judged from its reports (``4_cts.tree.rpt``,
+``4_cts.clock.rpt``) and the ECO stage's tap figures, and each build from
+``make check-clocks``, ``make check-targets`` and ``make cell-classes``; no
+picture of the tree was drawn.
+
+Clock power. ``make clock-power`` reports the clock network power at TT
+with the activity of the sign-off's workload run, and its bad-input test
+shows it refusing a missing activity file. The clock network power of
+release 1.0's layouts was measured
+in run SO4, whose slice is that of SO3 and whose top differs only by 34 hold
+buffers off the clock network. The sink clock pins set it: in the slice the
+SRAMs' clock pins take 15.20 mW and the flip-flops' 5.05 mW of 21.80 mW, and
+in the top the flip-flops take 6.43 of 7.85 mW. The SRAMs' view gives each
+clock pin a fixed energy, and the flip-flops and clock gates come from the
+frozen RTL, so even a tree with no power at all would leave the slice 7.1%
+and the top 18% below release 1.0.
+
+In SO6 the slice's clock network took 21.31 mW against 21.80 (-2.2%), its
+tree 1.03 mW against 1.51 (-32%); the top's 7.82 mW against 7.85 (-0.4%),
+and the flat design's 93.07 mW against 95.05 (-2.1%), its trees 5.27 mW
+against 7.20. The aim of 10% less per level is not met, and no layout
+change can meet it.
+
+Hold buffers by class, counted by ``make cell-classes`` (release 1.0.1's
+SO4, whose clock network is that of 1.0, against SO6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain ends on
+     - Slice, SO4
+     - Slice, SO6
+     - Top, SO4
+     - Top, SO6
+     - Flat, SO4
+     - Flat, SO6
+   * - a scan input (SI)
+     - 706
+     - 727
+     - 93
+     - 18
+     - 2,917
+     - 2,926
+   * - a data input (D)
+     - 308
+     - 231
+     - 171
+     - 223
+     - 1,403
+     - 1,147
+   * - an SRAM pin
+     - 197
+     - 232
+     - 0
+     - 0
+     - 788
+     - 928
+   * - other pins
+     - 370
+     - 418
+     - 314
+     - 48
+     - 1,794
+     - 1,720
+   * - all
+     - 1,581
+     - 1,608
+     - 578
+     - 289
+     - 6,902
+     - 6,721
+
+The slice has 27 more: the tree builder's wider skew limit leaves the
+slice's flip-flops 20.0 ps apart in its own report (213.2 to 233.1 ps)
+against 8.4 ps in K0 (256.3 to 264.6 ps), and its SRAMs
+are clocked 11 to 15 ps after their read-data registers at SS (8 to 15 ps
+before). ``make check-targets`` counts a few more cells as hold buffers (6,763
+flat in SO6, 6,973 in SO3 and 7,007 in SO4), and that count is the one in
+the README's table.
+
+Release 1.1
+-----------
+
+Run SO5 cloned commit faaeb08 beside the working checkout, pointed
+``build/`` at an empty folder and ran ``make signoff THREADS=4
+SIGNOFF_JOBS=4 DOC_RUN=SO5``. The slice gave SIGNOFF PASS. The top passed
+every check but the record: its setup slack had moved from the recorded
++53.9 ps to +72.9 ps, outside the record's band of 2% of the period. The
+sign-off's own ``--record``, run with ``--only`` on the checks that give the
+figures of each level in that clone, renewed ``runs/signoff.csv`` from SO5's
+layouts (commit 4f5ab86). ``make checks``, ``make correlation`` and ``make
+clock-power`` passed in SO5.
+
+Run SO6 cloned commit 4f5ab86 the same way and ran ``make signoff THREADS=4
+SIGNOFF_JOBS=4 DOC_RUN=SO6`` (64 min), then ``make handoff HANDOFF_RUN=SO6
+THREADS=4``. Both levels gave SIGNOFF PASS (29 and 30 checks), and ``make
+checks``, ``make correlation`` and ``make clock-power`` passed. The clone
+was still clean after both commands, and the hand-off manifest gives commit
+4f5ab86 with the tree ``clean`` on each of its 47 files. Both levels' netlists
+equal those of SO5 and of the working build K9. Excerpts are in
+``runs/signoff/SO6/``.
+
+Against release 1.0.1 (SO4): slice setup +40.0 ps (+40.2) and hold +13.0 ps
+at FF (+14.5); top setup +72.9 ps (+53.8) and hold +12.0 ps (+10.9); flat
+setup +33.8 ps at SS (+30.1) and hold +12.0 ps at FF (+11.7); port skew on
+``clk`` 14.4 ps (20.8); SLVT 1.2% flat (2.0%); IR drop 0.59% and 0.69%
+(estimates). The correlation table reads the flow harsher on setup by 6.2 ps
+(slice, functional), 10.5 ps (slice, shift) and 2.5 ps (top), and kinder on
+hold by at most 2.3 ps (slice), inside the 5 ps that the check allows. The
+clock figures are in the README's release note and in Clock distribution
+above.

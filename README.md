@@ -8,12 +8,12 @@ wheel. It is built in ASAP7 at 1.125 GHz as a top level, `ack_coalescer`,
 around four copies of one hardened partition, `ack_slice`. Each slice holds
 1,024 flows in four 256x64 SRAM banks and runs a 256-slot timer wheel in one
 256x32 SRAM, so the block holds 20 macros. As placed it has 114,014 cells of
-synthesized logic and 137,174 cells in all, taps and fill left out.
+synthesized logic and 135,494 cells in all, taps and fill left out.
 
 ![Routed top level: four slices, the spine in the middle, corridors above and below](doc/images/ack_coalescer.png)
 
 The routed top, 602 x 121.2 um, drawn by `make readme-picture`
-from the layout of run SO4.
+from the layout of run SO6.
 
 ## Release 1.0
 
@@ -54,14 +54,70 @@ The RTL and the testbench are those of 1.0, and the slice layout is the
 same. CI failed at 4e3f539 only because the correlation check's bad-input
 case was not tracked; the next commit adds it and changes no layout input.
 
+## Release 1.1
+
+Release 1.1 is commit 4f5ab86. One `make signoff` and one `make handoff`
+from a clean clone of that commit (run SO6, four threads, 64 min for the
+sign-off) gave `SIGNOFF PASS` on both levels, and `make checks`,
+`make correlation` and `make clock-power` passed. The hand-off manifest
+names commit 4f5ab86 with a clean tree. An earlier run of the same layouts
+at faaeb08 (SO5) failed only the top's record check, because its setup
+slack had moved from +53.9 to +72.9 ps; 4f5ab86 renews `runs/signoff.csv`
+with the sign-off's own record and changes nothing else. The RTL and the testbench are those of 1.0; only the physical
+implementation of the clocks changed, with every margin of the flow kept:
+
+- in each slice, the clock gates sit at the middle of their flip-flops
+  before the tree is built, and the tree builder's skew limit lies above the
+  share it keeps back for legalization, which took the slice's tree from
+  1,049 to 684 cells;
+- at the top, the trees are built without delay for hold, the delay chains
+  are sized at SS, and the ECO stage balances the taps again on the
+  extracted wires, by whole delay cells and then by swapping cells for
+  their SLVT or RVT twins;
+- the `clk_reg` divider, its inverter and the buffer that defines `clk_reg`
+  are SLVT, which took 59.5 ps off `clk_reg` and most of the hold buffers on
+  paths from `clk` into the register block.
+
+| Clock figure, flat at SS unless said | Release 1.0 (run SO3) | Release 1.1 (run SO6) | Aim of 1.1 |
+|---|---|---|---|
+| Clock tree cells per slice | 1,049 | 684 (679 built by the tree builder and 5 SRAM clock buffers) | at most 700: met |
+| `clk` insertion, every flip-flop and SRAM clock pin | 436.2 ps | 378.7 ps | at most 400 ps: met |
+| `clk` skew | 51.3 ps | 29.4 ps | at most 35 ps: met |
+| `clk_reg` insertion | 628.4 ps | 516.3 ps | at most 600 ps: met |
+| Clock network power at TT, slice (tree, clock gates, sink clock pins) | 21.80 mW (run SO4) | 21.31 mW (-2.2%) | 10% less: not met |
+| Clock network power at TT, top (trunk, tree, sink clock pins) | 7.85 mW (run SO4) | 7.82 mW (-0.4%) | 10% less: not met |
+| Clock network power at TT, flat | 95.05 mW (run SO4) | 93.07 mW (-2.1%) | none set |
+| Hold buffers, flat | 6,973 cells, 1.55% of cell area | 6,763 cells, 1.46% | no more: met |
+| `clk` skew at FF, for reference | 32.2 ps (run SO4) | 39.4 ps | none set |
+
+The taps are balanced at SS, where the aims are judged; the delay cells are
+relatively faster at FF than the slices' wire, so the skew at FF rose to
+39.4 ps, inside the 100 ps limit. The clock power of release 1.0 was first measured in run SO4 (release
+1.0.1), whose slice layout is that of SO3 and whose top adds 34 hold buffers
+off the clock network. The aim of 10% less per level is out of reach of the
+layout: in release 1.0 the sink clock pins took 93% of the slice's clock
+power (the five SRAMs 15.20 mW, whose view gives each clock edge a fixed
+energy, and the flip-flops 5.05 mW) and 82% of the top's (6.43 mW in its
+flip-flops), and both sets come from the frozen RTL, so a clock network with
+no tree at all would be 7.1% and 18.1% below release 1.0. The slice's tree itself fell from 1.51
+to 1.03 mW (-32%), and the flat trees from 7.20 to 5.27 mW. The steps and
+their figures are in [runs/runs.rst](runs/runs.rst), section Clock
+distribution. Releases 1.0 (7dfbad1) and 1.0.1 (4e3f539) build from their
+own commits.
+
 ## Status
 
-The design is signed off: both levels pass the whole sign-off in run SO4,
+The design is signed off: both levels pass the whole sign-off in run SO6,
 and CI proves both placed netlists equal to the RTL. These items stay open:
 
+- Release 1.1 misses its aim of 10% less clock network power per level
+  (slice -2.2%, top -0.4%); the release note above gives the cause. The
+  clock tree was judged from the tree stage's reports and the flat checks;
+  no picture of the tree was drawn.
+
 - The locked limits plan 52,000 and 28,000 cells, twice the requirements'
-  26,000 and 14,000. The size check counts 25,674 and 11,830 cells and passes
-  against either figure (pending row `limits_cells`).
+  26,000 and 14,000. The size check counted 25,674 and 11,830 cells in run
+  SO3 and passes against either figure (pending row `limits_cells`).
 - Slice mutants 92 and 95 survive. The Test plan gives the argument that no
   legal input can show them at a port. Top mutant 22 is now caught.
 - The slice state checker runs in the project's own testbench targets
@@ -72,38 +128,39 @@ and CI proves both placed netlists equal to the RTL. These items stay open:
 - The top flow times `scan_en` over 6 `clk` cycles, an exception of the
   flow only; the sign-off holds `scan_en` by case analysis and does not time
   its trees. The project's own check (`make check-scan-enable`) times them on
-  the routed levels and passes in run SO4 (setup +3,287.6 ps against the
-  6-cycle budget, hold +75.3 ps at FF), and the argument rests on the
+  the routed levels and passes in run SO6 (setup +3,326.1 ps against the
+  6-cycle budget, hold +45.6 ps at FF), and the argument rests on the
   integration rule that `scan_en` changes only at the shift period.
 - The flow's extraction reads about 10% more wire capacitance than the
-  sign-off's, so the flow reads setup 6.0 ps (slice) and 8.5 ps (top)
-  harsher than the sign-off. Hold agrees within 1 ps.
+  sign-off's, so the flow reads setup harsher than the sign-off: in run SO6
+  6.2 ps (slice, functional), 10.5 ps (slice, shift) and 2.5 ps (top). Hold
+  agrees within 2.3 ps, the flow the kinder by that much in the slice.
 - The SRAM macros have a typical-only timing view and no power model, so
   timing on paths through them, power and IR drop are estimates.
 
 ## Targets and results
 
-Every figure is from run SO4 at commit 4e3f539: the whole sign-off of each
+Every figure is from run SO6 at commit 4f5ab86: the whole sign-off of each
 level, and `make checks` on the routed layouts.
 
-| Target | Limit | Measured (SO4) |
+| Target | Limit | Measured (SO6) |
 |---|---|---|
-| Core clock 1.125 GHz, setup at SS | 888.9 ps, slack >= 0 | slice +40.2 ps, top +53.8 ps, flat +30.1 ps (estimates where a path touches an SRAM) |
-| Hold at SS and FF | slack >= 0 | slice +14.5 ps, top +10.9 ps, flat +11.7 ps |
+| Core clock 1.125 GHz, setup at SS | 888.9 ps, slack >= 0 | slice +40.0 ps, top +72.9 ps, flat +33.8 ps (estimates where a path touches an SRAM) |
+| Hold at SS and FF | slack >= 0 | slice +13.0 ps, top +12.0 ps, flat +12.0 ps |
 | Register clock, divided, synchronous | 562.5 MHz | `clk_reg` from the divider, timed with `clk`, no exception |
 | Modes | func, shift at 100 MHz | both timed at SS, TT and FF |
 | Uncertainty | 25 ps setup, 10 ps hold | as set, sdc check passes |
-| Port budgets | descriptor 360, record 400, AXI 800 ps | sdc and clocks checks pass, port skew 20.8 ps on `clk` |
+| Port budgets | descriptor 360, record 400, AXI 800 ps | sdc and clocks checks pass, port skew 14.4 ps on `clk` |
 | Slice utilization at RTL freeze | 54% | 55.5% after global placement |
 | Plain channels | <= 12 um | 10.0 um |
 | Layers | slices M1-M6, top M7, M8/M9 power | routing check passes at both levels |
-| SLVT share | <= 35% | 2.0% flat |
-| Static IR drop (estimate) | 3% (slice 1%, top 2%) | slice 0.59%, top 0.70% |
-| Insertion delay on `clk` | <= 595 ps | 436.2 ps SS, 255.4 ps FF |
-| Insertion delay on `clk_reg` | <= 714 ps | 628.4 ps SS, 338.6 ps FF |
-| Skew per domain, flat | <= 100 ps | 51.3 ps on `clk`, 1.6 ps on `clk_reg` |
-| Hold buffers | < 10% of cell area | 1.56% of cell area flat (7,007 cells) |
-| Cells as placed | about 118,000 | 114,014 of synthesized logic, 137,174 in all |
+| SLVT share | <= 35% | 1.2% flat |
+| Static IR drop (estimate) | 3% (slice 1%, top 2%) | slice 0.59%, top 0.69% |
+| Insertion delay on `clk` | <= 595 ps | 378.7 ps SS, 233.8 ps FF |
+| Insertion delay on `clk_reg` | <= 714 ps | 516.3 ps SS, 289.7 ps FF |
+| Skew per domain, flat | <= 100 ps | 29.4 ps SS and 39.4 ps FF on `clk`, 1.0 ps on `clk_reg` |
+| Hold buffers | < 10% of cell area | 1.46% of cell area flat (6,763 cells) |
+| Cells as placed | about 118,000 | 113,990 of synthesized logic, 135,494 in all |
 | Throughput, flows spread | 1 per cycle (limit 999 per 1,000) | 1000.0 |
 | Throughput, one bank | 1 per 2 cycles (limit 499 per 1,000) | 499.7 |
 | Latency without contention | <= 15 cycles | 14 (outer slices), 12 (inner) |
