@@ -113,7 +113,16 @@ and CI proves both placed netlists equal to the RTL. These items stay open:
 - Release 1.1 misses its aim of 10% less clock network power per level
   (slice -2.2%, top -0.4%); the release note above gives the cause. The
   clock tree was judged from the tree stage's reports and the flat checks;
-  no picture of the tree was drawn.
+  no picture of the tree was drawn. The clock power was measured on the
+  release runs (SO4, SO5, SO6), not on each trial build, which had no
+  activity file of their own.
+- In the top's ECO stage, no group's swap of a delay cell for its twin read
+  nearer the slices in run SO6, while the slices' drivers and, in a trial
+  build, the divider's chain did move; the groups kept their whole-cell
+  balance, 6.1 ps before to 1.7 ps after the slices' flip-flops. The cause
+  was not found.
+- The taps are balanced at SS, so the `clk` skew at FF rose from 32.2 ps
+  (SO4) to 39.4 ps, inside the 100 ps limit.
 
 - The locked limits plan 52,000 and 28,000 cells, twice the requirements'
   26,000 and 14,000. The size check counted 25,674 and 11,830 cells in run
