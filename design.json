@@ -14,6 +14,7 @@
     "rtl/slice/ack_slice.sv",
     "rtl/top/ack_top_pkg.sv",
     "rtl/top/ack_station.sv",
+    "rtl/top/ack_gated_station.sv",
     "rtl/top/ack_desc_input.sv",
     "rtl/top/ack_dispatcher.sv",
     "rtl/top/ack_event_buffer.sv",

@@ -31,6 +31,7 @@
     "files": [
       "rtl/top/ack_top_pkg.sv",
       "rtl/top/ack_station.sv",
+      "rtl/top/ack_gated_station.sv",
       "rtl/top/ack_desc_input.sv",
       "rtl/top/ack_dispatcher.sv",
       "rtl/top/ack_event_buffer.sv",

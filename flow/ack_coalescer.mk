@@ -21,7 +21,7 @@ slice-views: $(SLICE_VIEWS)/ack_slice.lef $(SLICE_VIEWS)/ack_slice_TT.lib $(SLIC
 
 # Top's own RTL; the slices come in as macros from their views
 ack_coalescer_JSON := design.json
-ack_coalescer_RTL := rtl/common/ack_pkg.sv rtl/top/ack_top_pkg.sv $(filter-out %_pkg.sv,$(sort $(wildcard rtl/top/*.sv)))
+ack_coalescer_RTL := rtl/common/ack_pkg.sv rtl/common/ack_clock_gate.sv rtl/top/ack_top_pkg.sv $(filter-out %_pkg.sv,$(sort $(wildcard rtl/top/*.sv)))
 ack_coalescer_MACRO_LEFS := $(abspath $(SLICE_VIEWS)/ack_slice.lef)
 ack_coalescer_MACRO_LIBS := $(abspath $(SLICE_VIEWS)/ack_slice_SS.lib)
 

@@ -24,6 +24,7 @@ package ack_pkg;
   localparam int ENTRIES = 256;
   localparam int GROUPS = 32;
   localparam int GROUP_ENTRIES = 8;
+  localparam int MAP_WORD = 32;
 
   // link widths
   localparam int DESC_W = 64;

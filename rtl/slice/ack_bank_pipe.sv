@@ -7,6 +7,7 @@ module ack_bank_pipe
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic                fill_active,
   input  logic [ENTRY_W-1:0]  fill_index,
   input  logic                head_valid,
@@ -66,6 +67,12 @@ module ack_bank_pipe
   logic [BYTES_W:0]    s2_byte_room;
   flow_state_t         read_data;
 
+  logic                ram_clk;
+  logic                op_clk;
+  logic                read_clk;
+  logic                update_clk;
+  logic                prev_clk;
+
   logic                wb_write;
   logic [ENTRY_W-1:0]  wb_entry;
   flow_state_t         wb_data;
@@ -118,8 +125,16 @@ module ack_bank_pipe
       ram_ce = 1'b1;
   end
 
+  // The macro takes a clock edge only when its chip enable is set.
+  ack_clock_gate u_ram_cg (
+    .clk     (clk),
+    .enable  (ram_ce),
+    .scan_en (scan_en),
+    .gclk    (ram_clk)
+  );
+
   ack_sram_256x64 u_ram (
-    .clk   (clk),
+    .clk   (ram_clk),
     .ce    (ram_ce),
     .we    (ram_we),
     .addr  (ram_addr),
@@ -138,11 +153,16 @@ module ack_bank_pipe
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      s1_op <= head_data;
-      s1_op.entry <= tmr_take ? tmr_entry : head_data.entry;
-    end
+  ack_clock_gate u_op_cg (
+    .clk     (clk),
+    .enable  (issue),
+    .scan_en (scan_en),
+    .gclk    (op_clk)
+  );
+
+  always_ff @(posedge op_clk) begin
+    s1_op <= head_data;
+    s1_op.entry <= tmr_take ? tmr_entry : head_data.entry;
   end
 
   // Compare with the two older updates whose writes this read will miss, so
@@ -163,16 +183,27 @@ module ack_bank_pipe
     end
   end
 
+  ack_clock_gate u_read_cg (
+    .clk     (clk),
+    .enable  (s1_valid),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    s2_op <= s1_op;
+    s2_sel_young <= s1_sel_young;
+    s2_hit_old <= s1_hit_old;
+    s2_armed <= map_rd_armed;
+    s2_byte_check <= byte_threshold != '0;
+    s2_byte_room <= {1'b0, byte_threshold} - {5'd0, s1_op.length};
+  end
+
+  // Keep the read data on the free clock beside the macro, because the
+  // macro's clock is levelled against it.
   always_ff @(posedge clk) begin
-    if (s1_valid) begin
-      s2_op <= s1_op;
-      s2_sel_young <= s1_sel_young;
-      s2_hit_old <= s1_hit_old;
-      s2_armed <= map_rd_armed;
-      s2_byte_check <= byte_threshold != '0;
-      s2_byte_room <= {1'b0, byte_threshold} - {5'd0, s1_op.length};
+    if (s1_valid)
       read_data <= ram_rdata.state;
-    end
   end
 
   assign tmr_busy = s1_timer;
@@ -225,16 +256,29 @@ module ack_bank_pipe
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s2_valid) begin
-      wb_data <= next_state;
-      wb_armed <= next_armed;
-      ev_q <= upd_ev;
-    end
-    if (wb_write) begin
-      prev_data <= wb_data;
-      prev_armed <= wb_armed;
-    end
+  ack_clock_gate u_update_cg (
+    .clk     (clk),
+    .enable  (s2_valid),
+    .scan_en (scan_en),
+    .gclk    (update_clk)
+  );
+
+  always_ff @(posedge update_clk) begin
+    wb_data <= next_state;
+    wb_armed <= next_armed;
+    ev_q <= upd_ev;
+  end
+
+  ack_clock_gate u_prev_cg (
+    .clk     (clk),
+    .enable  (wb_write),
+    .scan_en (scan_en),
+    .gclk    (prev_clk)
+  );
+
+  always_ff @(posedge prev_clk) begin
+    prev_data <= wb_data;
+    prev_armed <= wb_armed;
   end
 
   // the event register holds the entry of the write-back too

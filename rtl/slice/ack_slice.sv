@@ -151,6 +151,7 @@ module ack_slice
     ) u_pipe (
       .clk            (clk),
       .rst_n          (rst_q),
+      .scan_en        (scan_en),
       .fill_active    (fill_active),
       .fill_index     (fill_index),
       .head_valid     (head_valid[b]),
@@ -189,6 +190,7 @@ module ack_slice
 
   ack_armed_map u_armed (
     .clk         (clk),
+    .scan_en     (scan_en),
     .wr_en       (map_wr_en),
     .wr_entry    (map_wr_entry),
     .wr_armed    (map_wr_armed),
@@ -201,6 +203,7 @@ module ack_slice
   ack_timer_wheel u_wheel (
     .clk           (clk),
     .rst_n         (rst_q),
+    .scan_en       (scan_en),
     .fill_active   (fill_active),
     .fill_index    (fill_index),
     .tick          (tick_q),

@@ -5,6 +5,7 @@ module ack_timer_wheel
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                scan_en,
   input  logic                                fill_active,
   input  logic [ENTRY_W-1:0]                  fill_index,
   input  logic                                tick,
@@ -49,6 +50,7 @@ module ack_timer_wheel
   logic                                slot_done;
   logic                                advance;
 
+  logic                                ram_clk;
   logic                                ram_ce;
   logic                                ram_we;
   logic [TICK_W-1:0]                   ram_addr;
@@ -165,8 +167,16 @@ module ack_timer_wheel
     endcase
   end
 
+  // The macro takes a clock edge only when its chip enable is set.
+  ack_clock_gate u_ram_cg (
+    .clk     (clk),
+    .enable  (ram_ce),
+    .scan_en (scan_en),
+    .gclk    (ram_clk)
+  );
+
   ack_sram_256x32 u_ram (
-    .clk   (clk),
+    .clk   (ram_clk),
     .ce    (ram_ce),
     .we    (ram_we),
     .addr  (ram_addr),

@@ -5,6 +5,7 @@ module ack_axi_regs
 (
   input  logic                         clk_reg,
   input  logic                         s_axi_aresetn,
+  input  logic                         scan_en,
   input  logic                         s_axi_awvalid,
   output logic                         s_axi_awready,
   input  logic [7:0]                   s_axi_awaddr,
@@ -57,6 +58,8 @@ module ack_axi_regs
   logic [TICK_W-1:0]  ack_delay_merged;
   logic [MARKS_W-1:0] cnp_threshold_merged;
   logic [BYTES_W-1:0] byte_threshold_merged;
+  logic               config_write;
+  logic [3:0]         config_clk;
 
   assign s_axi_awready = write_ready;
   assign s_axi_wready = write_ready;
@@ -137,21 +140,45 @@ module ack_axi_regs
     end
   end
 
+  // Clock each configuration register only in reset and on its own write.
+  assign config_write = write_accept && write_resp == OKAY;
+
+  for (genvar r = 0; r < 4; r++) begin : g_config
+    ack_clock_gate u_cg (
+      .clk     (clk_reg),
+      .enable  (!s_axi_aresetn || (config_write && s_axi_awaddr[3:2] == 2'(r))),
+      .scan_en (scan_en),
+      .gclk    (config_clk[r])
+    );
+  end
+
   // store the clamped values
-  always_ff @(posedge clk_reg) begin
-    if (!s_axi_aresetn) begin
+  always_ff @(posedge config_clk[0]) begin
+    if (!s_axi_aresetn)
       tick_period <= TICK_PERIOD_DEFAULT;
+    else
+      tick_period <= tick_period_merged;
+  end
+
+  always_ff @(posedge config_clk[1]) begin
+    if (!s_axi_aresetn)
       ack_delay <= ACK_DELAY_DEFAULT;
+    else
+      ack_delay <= (ack_delay_merged < ACK_DELAY_MIN) ? ACK_DELAY_MIN : ack_delay_merged;
+  end
+
+  always_ff @(posedge config_clk[2]) begin
+    if (!s_axi_aresetn)
       cnp_threshold <= CNP_THRESHOLD_DEFAULT;
+    else
+      cnp_threshold <= (cnp_threshold_merged == '0) ? MARKS_W'(1) : cnp_threshold_merged;
+  end
+
+  always_ff @(posedge config_clk[3]) begin
+    if (!s_axi_aresetn)
       byte_threshold <= BYTE_THRESHOLD_DEFAULT;
-    end else if (write_accept && write_resp == OKAY) begin
-      case (s_axi_awaddr[3:2])
-        2'd0: tick_period <= tick_period_merged;
-        2'd1: ack_delay <= (ack_delay_merged < ACK_DELAY_MIN) ? ACK_DELAY_MIN : ack_delay_merged;
-        2'd2: cnp_threshold <= (cnp_threshold_merged == '0) ? MARKS_W'(1) : cnp_threshold_merged;
-        default: byte_threshold <= byte_threshold_merged;
-      endcase
-    end
+    else
+      byte_threshold <= byte_threshold_merged;
   end
 
   // hold one read response at a time

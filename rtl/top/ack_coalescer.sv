@@ -197,6 +197,7 @@ module ack_coalescer
   ack_axi_regs u_axi_regs (
     .clk_reg        (clk_reg),
     .s_axi_aresetn  (s_axi_aresetn),
+    .scan_en        (scan_en),
     .s_axi_awvalid  (s_axi_awvalid),
     .s_axi_awready  (s_axi_awready),
     .s_axi_awaddr   (s_axi_awaddr),
@@ -246,10 +247,10 @@ module ack_coalescer
 
   // Spine stations
 
-  ack_station #(.WIDTH(DESC_LINK_W)) u_desc_spine0 (.clk(clk), .rst_n(rst_spine[0]), .d({dispatch_data, dispatch_valid[0]}), .q(desc_spine[0]));
-  ack_station #(.WIDTH(DESC_LINK_W)) u_desc_spine1 (.clk(clk), .rst_n(rst_spine[1]), .d({dispatch_data, dispatch_valid[1]}), .q(desc_spine[1]));
-  ack_station #(.WIDTH(DESC_LINK_W)) u_desc_spine2 (.clk(clk), .rst_n(rst_spine[2]), .d({dispatch_data, dispatch_valid[2]}), .q(desc_spine[2]));
-  ack_station #(.WIDTH(DESC_LINK_W)) u_desc_spine3 (.clk(clk), .rst_n(rst_spine[3]), .d({dispatch_data, dispatch_valid[3]}), .q(desc_spine[3]));
+  ack_gated_station #(.WIDTH(DESC_LINK_W)) u_desc_spine0 (.clk(clk), .rst_n(rst_spine[0]), .scan_en(scan_en), .d({dispatch_data, dispatch_valid[0]}), .q(desc_spine[0]));
+  ack_gated_station #(.WIDTH(DESC_LINK_W)) u_desc_spine1 (.clk(clk), .rst_n(rst_spine[1]), .scan_en(scan_en), .d({dispatch_data, dispatch_valid[1]}), .q(desc_spine[1]));
+  ack_gated_station #(.WIDTH(DESC_LINK_W)) u_desc_spine2 (.clk(clk), .rst_n(rst_spine[2]), .scan_en(scan_en), .d({dispatch_data, dispatch_valid[2]}), .q(desc_spine[2]));
+  ack_gated_station #(.WIDTH(DESC_LINK_W)) u_desc_spine3 (.clk(clk), .rst_n(rst_spine[3]), .scan_en(scan_en), .d({dispatch_data, dispatch_valid[3]}), .q(desc_spine[3]));
 
   ack_station #(.WIDTH(1)) u_evt_credit_spine0 (.clk(clk), .rst_n(rst_spine[0]), .d(evt_credit[0]), .q(evt_credit_spine[0]));
   ack_station #(.WIDTH(1)) u_evt_credit_spine1 (.clk(clk), .rst_n(rst_spine[1]), .d(evt_credit[1]), .q(evt_credit_spine[1]));
@@ -261,10 +262,10 @@ module ack_coalescer
   ack_station #(.WIDTH(CFG_LINK_W)) u_cfg_spine2 (.clk(clk), .rst_n(rst_spine[2]), .d(cfg_link), .q(cfg_spine[2]));
   ack_station #(.WIDTH(CFG_LINK_W)) u_cfg_spine3 (.clk(clk), .rst_n(rst_spine[3]), .d(cfg_link), .q(cfg_spine[3]));
 
-  ack_station #(.WIDTH(EVT_LINK_W)) u_evt_spine0 (.clk(clk), .rst_n(rst_spine[0]), .d(evt_corr0), .q(evt_spine[0]));
-  ack_station #(.WIDTH(EVT_LINK_W)) u_evt_spine1 (.clk(clk), .rst_n(rst_spine[1]), .d(evt_slice[1]), .q(evt_spine[1]));
-  ack_station #(.WIDTH(EVT_LINK_W)) u_evt_spine2 (.clk(clk), .rst_n(rst_spine[2]), .d(evt_slice[2]), .q(evt_spine[2]));
-  ack_station #(.WIDTH(EVT_LINK_W)) u_evt_spine3 (.clk(clk), .rst_n(rst_spine[3]), .d(evt_corr3), .q(evt_spine[3]));
+  ack_gated_station #(.WIDTH(EVT_LINK_W)) u_evt_spine0 (.clk(clk), .rst_n(rst_spine[0]), .scan_en(scan_en), .d(evt_corr0), .q(evt_spine[0]));
+  ack_gated_station #(.WIDTH(EVT_LINK_W)) u_evt_spine1 (.clk(clk), .rst_n(rst_spine[1]), .scan_en(scan_en), .d(evt_slice[1]), .q(evt_spine[1]));
+  ack_gated_station #(.WIDTH(EVT_LINK_W)) u_evt_spine2 (.clk(clk), .rst_n(rst_spine[2]), .scan_en(scan_en), .d(evt_slice[2]), .q(evt_spine[2]));
+  ack_gated_station #(.WIDTH(EVT_LINK_W)) u_evt_spine3 (.clk(clk), .rst_n(rst_spine[3]), .scan_en(scan_en), .d(evt_corr3), .q(evt_spine[3]));
 
   ack_station #(.WIDTH(CREDIT_LINK_W)) u_desc_credit_spine0 (.clk(clk), .rst_n(rst_spine[0]), .d(credit_corr0), .q(credit_spine[0]));
   ack_station #(.WIDTH(CREDIT_LINK_W)) u_desc_credit_spine1 (.clk(clk), .rst_n(rst_spine[1]), .d(credit_slice[1]), .q(credit_spine[1]));
@@ -273,8 +274,8 @@ module ack_coalescer
 
   // Corridor stations of the outer slices
 
-  ack_station #(.WIDTH(DESC_LINK_W)) u_desc_corr0 (.clk(clk), .rst_n(rst_corr0), .d(desc_spine[0]), .q(desc_corr0));
-  ack_station #(.WIDTH(DESC_LINK_W)) u_desc_corr3 (.clk(clk), .rst_n(rst_corr3), .d(desc_spine[3]), .q(desc_corr3));
+  ack_gated_station #(.WIDTH(DESC_LINK_W)) u_desc_corr0 (.clk(clk), .rst_n(rst_corr0), .scan_en(scan_en), .d(desc_spine[0]), .q(desc_corr0));
+  ack_gated_station #(.WIDTH(DESC_LINK_W)) u_desc_corr3 (.clk(clk), .rst_n(rst_corr3), .scan_en(scan_en), .d(desc_spine[3]), .q(desc_corr3));
 
   ack_station #(.WIDTH(1)) u_evt_credit_corr0 (.clk(clk), .rst_n(rst_corr0), .d(evt_credit_spine[0]), .q(evt_credit_corr0));
   ack_station #(.WIDTH(1)) u_evt_credit_corr3 (.clk(clk), .rst_n(rst_corr3), .d(evt_credit_spine[3]), .q(evt_credit_corr3));
@@ -282,8 +283,8 @@ module ack_coalescer
   ack_station #(.WIDTH(CFG_LINK_W)) u_cfg_corr0 (.clk(clk), .rst_n(rst_corr0), .d(cfg_spine[0]), .q(cfg_corr0));
   ack_station #(.WIDTH(CFG_LINK_W)) u_cfg_corr3 (.clk(clk), .rst_n(rst_corr3), .d(cfg_spine[3]), .q(cfg_corr3));
 
-  ack_station #(.WIDTH(EVT_LINK_W)) u_evt_corr0 (.clk(clk), .rst_n(rst_corr0), .d(evt_slice[0]), .q(evt_corr0));
-  ack_station #(.WIDTH(EVT_LINK_W)) u_evt_corr3 (.clk(clk), .rst_n(rst_corr3), .d(evt_slice[3]), .q(evt_corr3));
+  ack_gated_station #(.WIDTH(EVT_LINK_W)) u_evt_corr0 (.clk(clk), .rst_n(rst_corr0), .scan_en(scan_en), .d(evt_slice[0]), .q(evt_corr0));
+  ack_gated_station #(.WIDTH(EVT_LINK_W)) u_evt_corr3 (.clk(clk), .rst_n(rst_corr3), .scan_en(scan_en), .d(evt_slice[3]), .q(evt_corr3));
 
   ack_station #(.WIDTH(CREDIT_LINK_W)) u_desc_credit_corr0 (.clk(clk), .rst_n(rst_corr0), .d(credit_slice[0]), .q(credit_corr0));
   ack_station #(.WIDTH(CREDIT_LINK_W)) u_desc_credit_corr3 (.clk(clk), .rst_n(rst_corr3), .d(credit_slice[3]), .q(credit_corr3));
