@@ -8,35 +8,56 @@ load_corner_stage 3_place 0
 source $::env(PNR_HOOKS)
 estimate_parasitics -placement
 
-# Take the SRAM clock pins off the tree. The tree builder would give them a macro tree of
-# their own, clocked apart from the registers that take their read data.
+# Take the SRAM clock pins and their gates off the tree. The tree builder would give them a
+# macro tree of their own, clocked apart from the registers that take their read data. Each
+# SRAM has a gate of its own, which cannot drive the macro's clock pin and is hung on the tree
+# after it is built.
 set block [ord::get_db_block]
 set srams {}
+set memory_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set term [$inst findITerm clk]
-  if {$term eq "NULL" || [[$term getNet] getName] ne "clk"} {
-    error "clock: [$inst getName] has no clk pin on the clk net"
+  set net [expr {$term eq "NULL" ? "NULL" : [$term getNet]}]
+  set gate ""
+  if {$net ne "NULL"} {
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set gate [$driver getInst]
+      }
+    }
   }
+  if {$gate eq "" || [llength [$net getITerms]] != 2} {
+    error "clock: [$inst getName] is not clocked by a gate of its own"
+  }
+  set gate_clock [$gate findITerm CLK]
+  if {[[$gate_clock getNet] getName] ne "clk"} {
+    error "clock: the gate [$gate getName] of [$inst getName] does not take clk"
+  }
+  $gate_clock disconnect
   $term disconnect
+  dict set memory_gates [$inst getName] $gate
   lappend srams $inst
 }
-puts "clock: took [llength $srams] SRAM clock pins off the tree"
+puts "clock: took [llength $srams] SRAM clock pins and their gates off the tree"
 
 # Keep the clock gates as synthesis made them. The equivalence check pairs them by cell, and
 # a resized or re-thresholded gate left it without an answer.
 set clock_gates {}
+set register_gates {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} { lappend clock_gates [$inst getName] }
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  lappend clock_gates [$inst getName]
+  if {$inst ni [dict values $memory_gates]} { lappend register_gates [$inst getName] }
 }
 set_dont_touch [get_cells $clock_gates]
-puts "clock: [llength $clock_gates] clock gates kept as they are"
+puts "clock: [llength $clock_gates] clock gates kept as they are, [dict size $memory_gates] of them for SRAMs"
 
 # Move each clock gate to the middle of its flip-flops. Placement leaves a gate on the edge of
 # their box nearest its enable logic, since the gated net is no shorter inside the box. The tree
 # then ran a trunk of about 25 um from each gate, and the rest of the tree was padded to match.
 set moved 0.0
-foreach name $clock_gates {
+foreach name $register_gates {
   set inst [$block findInst $name]
   set sum_x 0.0
   set sum_y 0.0
@@ -61,7 +82,7 @@ foreach name $clock_gates {
 detailed_placement
 estimate_parasitics -placement
 puts [format "clock: clock gates moved to the middle of their flip-flops, %.1f um each on average" \
-  [expr {$moved / [llength $clock_gates] / [[ord::get_db_tech] getDbUnitsPerMicron]}]]
+  [expr {$moved / [llength $register_gates] / [[ord::get_db_tech] getDbUnitsPerMicron]}]]
 
 # Build the tree
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
@@ -69,9 +90,10 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 report_cts -out_file $::env(BUILD_DIR)/reports/4_cts.tree.rpt
 
 # Hang each SRAM on the tree level with the registers that take its read data: find the leaf
-# that clocks most of them, and drive the SRAM clock pin from that leaf's own input through a
-# copy of the leaf buffer beside the pin. The leaf must come from clk through buffers alone,
-# because a gated leaf would stop the SRAM's clock.
+# that clocks most of them, clock the SRAM's gate from the net one buffer above that leaf's
+# input, and drive the SRAM clock pin from the gate through a copy of the leaf buffer beside the
+# pin. Gate and copy then stand for the two buffers above the registers. The leaf must come from
+# clk through buffers alone, because a gated leaf would stop the SRAM's clock.
 foreach inst $srams {
   set leaves {}
   foreach reader [read_data_registers $inst] {
@@ -90,23 +112,37 @@ foreach inst $srams {
     if {[$term isOutputSignal]} { set driver [$term getInst] }
   }
   set parent [[$driver findITerm A] getNet]
+  set above [$parent getFirstOutput]
+  if {$above eq "NULL" || ![regexp {^(BUF|HB)} [[[$above getInst] getMaster] getName]]} {
+    error "clock: no buffer drives the tree net above $leaf"
+  }
+  set grandparent [[[$above getInst] findITerm A] getNet]
 
-  # Put the copy just outside the halo, on the side of the pin
+  # Put the buffer copy just outside the halo on the side of the pin, and the gate beside it
   set pin [$inst findITerm clk]
   lassign [$pin getAvgXY] found x y
   set box [$inst getBBox]
   set gap [ord::microns_to_dbu [expr {$macro_halo + 0.5}]]
+  set gate [dict get $memory_gates [$inst getName]]
+  set gate_width [[$gate getMaster] getWidth]
+  set buffer_width [[$driver getMaster] getWidth]
   if {$x > ([$box xMin] + [$box xMax]) / 2} {
     set x [expr {[$box xMax] + $gap}]
+    set gate_x [expr {$x + $buffer_width}]
   } else {
-    set x [expr {[$box xMin] - $gap - [[$driver getMaster] getWidth]}]
+    set x [expr {[$box xMin] - $gap - $buffer_width}]
+    set gate_x [expr {$x - $gate_width}]
   }
-  $pin connect $parent
+  $gate setLocation $gate_x $y
+  unset_dont_touch [get_cells [$gate getName]]
+  [$gate findITerm CLK] connect $grandparent
+  set_dont_touch [get_cells [$gate getName]]
+  $pin connect [[$gate findITerm GCLK] getNet]
   set name [string map {\\ "" [ _ ] _ . _} [$inst getName]]
   insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins [list [$inst getName]/clk] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name clkbuf_$name -net_name clknet_$name
-  puts "clock: [$inst getName] beside $leaf, which clocks [dict get $leaves $leaf] of its read data registers"
+  puts "clock: [$inst getName] and its gate beside $leaf, which clocks [dict get $leaves $leaf] of its read data registers"
 }
 global_connect
 detailed_placement
