@@ -107,8 +107,12 @@ proc remove_delay_cell {name} {
   $inst setDoNotTouch 0
   odb::dbInst_destroy $inst
   foreach term $loads {
+    set load_inst [$term getInst]
+    set kept [$load_inst isDoNotTouch]
+    $load_inst setDoNotTouch 0
     $term disconnect
     $term connect $in_net
+    $load_inst setDoNotTouch $kept
   }
   odb::dbNet_destroy $out_net
   if {[$in_net getWire] ne "NULL"} { odb::dbWire_destroy [$in_net getWire] }

@@ -38,11 +38,42 @@ proc pin_name {term} {
   return "[[$term getInst] getName]/[[$term getMTerm] getName]"
 }
 
+# Keep the clock gates as synthesis made them, for the equivalence check
+set clock_gates [lmap inst [$block getInsts] {
+  expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst getName] : [continue]}
+}]
+if {[llength $clock_gates]} { set_dont_touch [get_cells $clock_gates] }
+puts "clock: [llength $clock_gates] clock gates kept as they are"
+
 # Sort the clk registers
 set groups [clock_groups]
 dict for {name pins} $groups {
   puts "clock: [llength $pins] registers in the $name group"
 }
+
+# The pins on clk that clock a group's registers: a register's own clock pin, or the clock pin of
+# the gate in front of it, taken once
+proc tap_loads {pins} {
+  set block [ord::get_db_block]
+  set loads {}
+  foreach pin $pins {
+    set inst [$block findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]]
+    set term [$inst findITerm [get_property [get_pins $pin] lib_pin_name]]
+    set net [$term getNet]
+    if {[$net getName] ne "clk"} {
+      set term [[[$net getFirstOutput] getInst] findITerm CLK]
+      if {![string match ICG* [[[$term getInst] getMaster] getName]] || [[$term getNet] getName] ne "clk"} {
+        error "clock: $pin is neither on clk nor behind a gate on clk"
+      }
+    }
+    set name [pin_name $term]
+    if {[dict exists $::tap_taken $name]} continue
+    dict set ::tap_taken $name 1
+    lappend loads $name
+  }
+  return $loads
+}
+set tap_taken {}
 
 # Insert one trunk buffer and return its output net. insert_buffer legalizes the new cell at
 # once, and a cell takes the region of its loads or none: a slice's clock driver, with no
@@ -50,8 +81,17 @@ dict for {name pins} $groups {
 # region under the place it was meant for and goes back there for the legalizer.
 proc trunk_buffer {cell name x y loads} {
   set block [ord::get_db_block]
+  set kept {}
+  foreach load $loads {
+    set load_inst [$block findInst [file dirname $load]]
+    if {$load_inst ne "NULL" && [$load_inst isDoNotTouch]} {
+      lappend kept $load_inst
+      $load_inst setDoNotTouch 0
+    }
+  }
   set inst [insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] \
     -buffer_name $name -net_name ${name}_net]
+  foreach load_inst $kept { $load_inst setDoNotTouch 1 }
   set inst [$block findInst [get_full_name $inst]]
   set px [ord::microns_to_dbu $x]
   set py [ord::microns_to_dbu $y]
@@ -82,13 +122,17 @@ proc trunk_buffer {cell name x y loads} {
 set trunk_cells {}
 set corridor_y [expr {$row_y0 / 2}]
 set taps [dict create]
-dict set taps spine [trunk_buffer BUFx12f_ASAP7_75t_L clk_spine $middle $corridor_y [dict get $groups spine]]
+dict set taps spine [trunk_buffer BUFx12f_ASAP7_75t_L clk_spine $middle $corridor_y [tap_loads [dict get $groups spine]]]
 dict set taps divider [trunk_buffer BUFx4_ASAP7_75t_L clk_divider $middle [expr {$corridor_y + 2}] \
   [list [pin_name $divider]]]
 foreach side {west east} first {0 2} offset {-4 4} {
   set pair [list [lindex $slices $first] [lindex $slices [expr {$first + 1}]]]
+  set side_loads {}
+  foreach corridor {south north} {
+    dict set side_loads $corridor [tap_loads [dict get $groups ${side}_$corridor]]
+  }
   set pins [concat [lmap slice $pair { string cat $slice /clk }] \
-    [dict get $groups ${side}_south] [dict get $groups ${side}_north]]
+    [dict get $side_loads south] [dict get $side_loads north]]
   set branch [expr {([lindex [pin_xy [[$block findInst [lindex $pair 0]] findITerm clk]] 0] + \
     [lindex [pin_xy [[$block findInst [lindex $pair 1]] findITerm clk]] 0]) / 2}]
   trunk_buffer $clock_root_buffer clk_${side}_root [expr {$middle + $offset}] 1.0 $pins
@@ -99,7 +143,7 @@ foreach side {west east} first {0 2} offset {-4 4} {
   }
   foreach corridor {south north} dy {-2 2} {
     dict set taps ${side}_$corridor [trunk_buffer BUFx8_ASAP7_75t_L clk_${side}_$corridor $branch \
-      [expr {$corridor_y + $dy}] [dict get $groups ${side}_$corridor]]
+      [expr {$corridor_y + $dy}] [dict get $side_loads $corridor]]
   }
 }
 detailed_placement
@@ -118,10 +162,15 @@ foreach inst [list [$divider getInst] $inverter [$block findInst u_clk_div.u_buf
   puts "clock: [$inst getName] from $master to $twin"
 }
 
-# Build the trees below the taps and clk_reg's own tree
+# Build the trees below the taps, below each clock gate, and clk_reg's own tree
 set tree_nets [list [$reg_net getName]]
 foreach name {spine west_south west_north east_south east_north} {
   lappend tree_nets [[dict get $taps $name] getName]
+}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
 }
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -clk_nets $tree_nets \
   {*}$cts_options
@@ -148,6 +197,37 @@ proc update_routes {} {
   global_route -start_incremental
 }
 
+# Flip-flop clock pins below a clock gate, through the buffers of its own tree
+proc gated_flops {gate} {
+  flops_below [[$gate findITerm GCLK] getNet]
+}
+
+proc flops_below {net} {
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        lappend pins [string map {\\ ""} [pin_name $term]]
+      }
+    }
+  }
+  return $pins
+}
+
+proc move_gate {gate net} {
+  set clock [$gate findITerm CLK]
+  $gate setDoNotTouch 0
+  $clock disconnect
+  $clock connect $net
+  $gate setDoNotTouch 1
+}
+
 # Offset of a group's mean arrival from its aim, on the mean over the balance corners: the
 # slices' flip-flops, or another group's mean less a lead. Wire is a larger share of the
 # slices' trunk than of a delay chain, so the trunk is relatively slower at FF.
@@ -159,6 +239,126 @@ proc group_gap {pins {reference {}} {lead 0}} {
   }
   return $gap
 }
+
+# Raise each clock gate up its tree, one buffer at a time and no further than its tap, until its
+# flip-flops come before the ungated ones of their group, and then delay it by whole cells. The tree builder does not balance a gated branch, and
+# a gate hung at the leaves clocked its station's flip-flops about 100 ps after the rest.
+set gates [lmap inst [$block getInsts] {
+  expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}
+}]
+set gated {}
+foreach gate $gates {
+  dict set gated [$gate getName] [gated_flops $gate]
+}
+set all_gated {}
+foreach flops [dict values $gated] {
+  foreach pin $flops { dict set all_gated $pin 1 }
+}
+set tap_corners $clock_balance_corners
+set clock_balance_corners $gate_balance_corners
+set peer_groups [clock_groups]
+dict set peer_groups clk_reg [lmap pin [all_registers -clock clk_reg -clock_pins -edge_triggered] {
+  set cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
+  expr {[string match ICG* [get_property $cell name]] ? [continue] : [get_full_name $pin]}
+}]
+foreach gate $gates {
+  set flops [dict get $gated [$gate getName]]
+  set peers {}
+  dict for {name pins} $peer_groups {
+    if {[lindex $flops 0] in $pins} {
+      set peers [lmap pin $pins { expr {[dict exists $all_gated $pin] ? [continue] : $pin} }]
+    }
+  }
+  if {![llength $flops] || ![llength $peers]} {
+    error "clock: no flip-flops or no ungated group beside the gate [$gate getName]"
+  }
+  set clock [$gate findITerm CLK]
+  set late [expr {-[group_gap $flops $peers]}]
+  set before $late
+  set steps 0
+  while {$late > 0} {
+    set driver [[$clock getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]] ||
+        [$driver getInst] in $trunk_cells || [string match u_clk_div.* [[$driver getInst] getName]]} break
+    move_gate $gate [[[$driver getInst] findITerm A] getNet]
+    update_routes
+    set late [expr {-[group_gap $flops $peers]}]
+    incr steps
+  }
+
+  # Bring a gate that went early back by delay cells in front of its clock pin
+  set added 0
+  while {$late < 0} {
+    set net [$clock getNet]
+    lassign [$gate getLocation] x y
+    $gate setDoNotTouch 0
+    set cell [insert_buffer -buffer_cell $clock_delay_cell -load_pins [list [pin_name $clock]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name gate_delay -net_name gate_delay_net]
+    $gate setDoNotTouch 1
+    set cell [$block findInst [get_full_name $cell]]
+    update_routes
+    set now [expr {-[group_gap $flops $peers]}]
+    if {abs($now) >= abs($late)} {
+      set inner [$clock getNet]
+      move_gate $gate $net
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $inner
+      update_routes
+      break
+    }
+    set_dont_touch [get_cells [$cell getName]]
+    lappend trunk_cells $cell
+    set late $now
+    incr added
+  }
+  puts [format "clock: gate %s up %d buffers and behind %d delay cells, its %d flip-flops %.1f ps after their group, %.1f before" \
+    [$gate getName] $steps $added [llength $flops] $late $before]
+
+  # A gate that reached its tap and is still late holds back the tap's other loads instead, by
+  # delay cells in front of them, where these clock fewer flip-flops than the gate. The
+  # corridors' event stations gate 62 of their 64.
+  set delays 0
+  while {$late > $peer_delay_from} {
+    set net [$clock getNet]
+    set others {}
+    set held 0
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {![$term isInputSignal] || [string match ICG* [[$inst getMaster] getName]]} continue
+      lappend others [pin_name $term]
+      incr held [expr {[[$inst getMaster] isSequential] ? 1 : [llength [flops_below [[$inst findITerm Y] getNet]]]}]
+    }
+    set driver [$net getFirstOutput]
+    if {![llength $others] || $held > [llength $flops] || $driver eq "NULL" || [$driver getInst] ni $trunk_cells} break
+    set kept {}
+    foreach load $others {
+      set load_inst [$block findInst [file dirname $load]]
+      if {[$load_inst isDoNotTouch]} {
+        lappend kept $load_inst
+        $load_inst setDoNotTouch 0
+      }
+    }
+    lassign [$gate getLocation] x y
+    set cell [insert_buffer -buffer_cell $clock_delay_cell -load_pins $others \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name peer_delay -net_name peer_delay_net]
+    foreach load_inst $kept { $load_inst setDoNotTouch 1 }
+    set cell [$block findInst [get_full_name $cell]]
+    set_dont_touch [get_cells [$cell getName]]
+    lappend trunk_cells $cell
+    update_routes
+    set now [expr {-[group_gap $flops $peers]}]
+    incr delays
+    set late $now
+  }
+  if {$delays} {
+    puts [format "clock: %d delay cells before the rest of the tap of %s, its flip-flops now %.1f ps after their group" \
+      $delays [$gate getName] $late]
+  }
+}
+
+set clock_balance_corners $tap_corners
 
 # Delay each group's tap until its registers sit on the slices' flip-flops. The divider is the
 # port register of clk_reg_phase, so it stays within the port-register limit of the spine's

@@ -6,8 +6,8 @@ proc slice_names {} {
   }]
 }
 
-# The clk registers by place, all but the divider: the spine, and the stations in each corridor
-# beside an outer slice
+# The clk registers by place, all but the divider and the clock gates: the spine, and the
+# stations in each corridor beside an outer slice
 proc clock_groups {} {
   set block [ord::get_db_block]
   set slices [slice_names]
@@ -19,7 +19,8 @@ proc clock_groups {} {
   set groups [dict create spine {} west_south {} west_north {} east_south {} east_north {}]
   foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
     set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-    if {[[$inst getMaster] isBlock] || [$inst getName] eq $divider} continue
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst getName] eq $divider || [string match ICG* [$master getName]]} continue
     set term [$inst findITerm [get_property $pin lib_pin_name]]
     lassign [$term getAvgXY] found x y
     set name [get_full_name $pin]

@@ -80,7 +80,9 @@ set clock_no_hold_wait 1
 # insertion and skew aims are judged at SS, where the delay cells are relatively slower than
 # the slices' wire, so a balance on the mean of SS and FF left the spine 26 ps late at SS.
 set clock_balance_corners {slow}
+set gate_balance_corners {slow fast}
 set clock_delay_cell BUFx2_ASAP7_75t_L
+set peer_delay_from 20.0
 
 # Threshold voltage of the clk_reg divider, its inverter and the buffer that defines clk_reg
 set clock_generator_vt SL
