@@ -9,6 +9,7 @@ include scripts/checks.mk
 include scripts/clock_power.mk
 include flow/handoff.mk
 include tb/tb.mk
+include tb/duty/duty.mk
 -include model/model.mk
 
 SIGNOFF_JOBS ?= 4

@@ -225,3 +225,15 @@ doc-tables: cell-classes
 	@{ echo ".. Run $(DOC_RUN) at commit $$(git rev-parse --short HEAD)."; cat $(CHECKS_DIR)/cell_classes.rst; } \
 	  > doc/generated/cell_classes.rst
 	@echo "doc-tables: wrote doc/generated/cell_classes.rst"
+
+# Scan hops of each level by clock branch: within one gate's branch, on the free clock, or
+# across a gate's edge
+.PHONY: scan-hops
+scan-hops:
+	@mkdir -p $(CHECKS_DIR)
+	@for item in ack_slice:$(SLICE_STAGE) ack_coalescer:$(TOP_STAGE); do \
+	  level=$${item%%:*}; stage=$${item#*:}; log=$(CHECKS_DIR)/scan_hops_$$level.log; \
+	  env HOPS_DB=$(BUILD_ROOT)/$$level/$$stage.odb $(PNR_RUN) scripts/scan_hops.tcl > $$log 2>&1 || \
+	    { echo "scan-hops: $$level failed, see $$log"; exit 1; }; \
+	  grep '^scan_hops' $$log; \
+	done
