@@ -5,6 +5,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include flow/ack_coalescer.mk
+include flow/clock_tree.mk
 include scripts/checks.mk
 include scripts/clock_power.mk
 include flow/handoff.mk

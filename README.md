@@ -193,6 +193,7 @@ built under `build/`.
 | `make checks`, `make test-checks` | Flat timing, `scan_en` timing, port-group budgets, clock tables, design targets, scan shift and four-state reset; and each of them on a bad input |
 | `make correlation`, `make clock-power` | The flow's final timing against the sign-off's and the flat check's, and the clock network power per level and flat, after `make signoff` |
 | `make readme-picture` | Redraws the picture above from the routed top |
+| `make clock-tree-pictures`, `make test-clock-tree-pictures` | Redraws the clock tree of each routed level over its layout into `doc/images/LEVEL_clock_tree.png`; and the tracing on a level without its clock port |
 | `make cell-classes`, `make doc-tables` | Placed cells by class, and the generated tables of the documents |
 | `make tb-checker`, `make test-tb-checker` | The testbench with the slice state checker bound, and each assertion on a planted fault |
 | `make model` | The Murphi models of the flow protocol and the bank pipeline |
