@@ -237,3 +237,11 @@ scan-hops:
 	    { echo "scan-hops: $$level failed, see $$log"; exit 1; }; \
 	  grep '^scan_hops' $$log; \
 	done
+
+# Each SRAM's clock gate, clock slew and arrival against its read-data registers
+.PHONY: sram-clocks
+sram-clocks:
+	@mkdir -p $(CHECKS_DIR)
+	@env $(ack_slice_ENV) SRAM_STAGE=$(SLICE_STAGE) $(PNR_RUN) scripts/sram_clocks.tcl > $(CHECKS_DIR)/sram_clocks.log 2>&1 || \
+	  { echo "sram-clocks: failed, see $(CHECKS_DIR)/sram_clocks.log"; exit 1; }
+	@sed -n '/^macro /,/^sram_clocks:/p' $(CHECKS_DIR)/sram_clocks.log | tee $(CHECKS_DIR)/sram_clocks.txt
