@@ -28,6 +28,11 @@ lef = "build/ack_slice/views/ack_slice.lef"
 gds = "build/ack_slice/6_final.gds"
 lib = { slow = "build/ack_slice/views/ack_slice_SS.lib", typical = "build/ack_slice/views/ack_slice_TT.lib", fast = "build/ack_slice/views/ack_slice_FF.lib" }
 
+[[extra_bench]]
+top = "ack_gating_tb"
+files = ["tb/models/fakeram_256x64.v", "tb/models/fakeram7_256x32.v", "tb/ack_ref_model.sv", "tb/ack_gating_tb.sv"]
+plusargs = ["+test=pulse"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -93,6 +93,15 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.v"]
 
+[[extra_bench]]
+top = "ack_gating_tb"
+files = ["rtl/top/ack_top_pkg.sv", "rtl/top/ack_station.sv", "rtl/top/ack_gated_station.sv", "rtl/top/ack_desc_input.sv",
+         "rtl/top/ack_dispatcher.sv", "rtl/top/ack_event_buffer.sv", "rtl/top/ack_event_arbiter.sv",
+         "rtl/top/ack_record_counters.sv", "rtl/top/ack_axi_regs.sv", "rtl/top/ack_tick_gen.sv",
+         "rtl/top/ack_clock_divider.sv", "rtl/top/ack_coalescer.sv", "tb/models/fakeram_256x64.v",
+         "tb/models/fakeram7_256x32.v", "tb/ack_ref_model.sv", "tb/ack_gating_tb.sv"]
+plusargs = ["+test=pulse"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
