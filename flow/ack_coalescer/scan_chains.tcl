@@ -31,6 +31,27 @@ proc snake {flops width heading} {
   lmap item [lsort -integer -index 1 [lsort -real -index 2 $keyed]] { lindex $item 0 }
 }
 
+# Group the flops into units: each free flop alone, and the flops behind one clock gate
+# together at the place of the first of them
+proc clock_units {order} {
+  set members {}
+  foreach inst $order {
+    dict lappend members [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set units {}
+  set placed {}
+  foreach inst $order {
+    set net [[[$inst findITerm CLK] getNet] getName]
+    if {$net in {clk clk_reg}} {
+      lappend units [list $inst]
+    } elseif {![dict exists $placed $net]} {
+      dict set placed $net 1
+      lappend units [dict get $members $net]
+    }
+  }
+  return $units
+}
+
 proc port_net {name} {
   set term [[ord::get_db_block] findBTerm $name]
   if {$term eq "NULL"} { error "scan_chains: no port $name" }
@@ -112,14 +133,21 @@ foreach {side flops} $sides {
     lappend order {*}[snake [dict get $groups $group] 4.0 $side]
   }
 
-  # Deal the flops out in turn, so that every chain runs the whole way out
+  # Deal the flops out to the shortest chain, so that every chain runs the whole way out. The
+  # flops behind one clock gate go to one chain together, since each scan hop between a gated
+  # and a free clock costs hold buffers.
   set first [expr {$side eq "west" ? 0 : 8}]
+  set chains [lrepeat 8 {}]
+  foreach unit [clock_units $order] {
+    set shortest 0
+    for {set k 1} {$k < 8} {incr k} {
+      if {[llength [lindex $chains $k]] < [llength [lindex $chains $shortest]]} { set shortest $k }
+    }
+    lset chains $shortest [concat [lindex $chains $shortest] $unit]
+  }
   for {set k 0} {$k < 8} {incr k} {
     set index [expr {$first + $k}]
-    set chain {}
-    for {set i $k} {$i < [llength $order]} {incr i 8} {
-      lappend chain [lindex $order $i]
-    }
+    set chain [lindex $chains $k]
     set out "scan_out\[$index\]"
     set from [[port_net $out] getNet]
     stitch $chain $from $out
@@ -128,7 +156,7 @@ foreach {side flops} $sides {
 }
 
 # Chain 16 runs from the west edge through the register domain and back
-set order [snake $reg 4.0 east]
+set order [concat {*}[clock_units [snake $reg 4.0 east]]]
 set in [port_net "scan_in\[$reg_chain\]"]
 if {[$in getNet] eq "NULL"} {
   $in connect [odb::dbNet_create $block "scan_in\[$reg_chain\]"]
