@@ -335,3 +335,135 @@ proc fine_balance_taps {lead} {
     puts [format "balance: %s tap, %d delay cells to %s, %+.1f ps from its aim" $name $swaps $vt [expr {-$gap}]]
   }
 }
+
+# Take a delay cell out of a clock net, handing its loads to its input net
+proc drop_clock_cell {inst} {
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  set loads [lmap term [$out_net getITerms] { expr {[$term getInst] ne $inst ? $term : [continue]} }]
+  $inst setDoNotTouch 0
+  odb::dbInst_destroy $inst
+  foreach term $loads {
+    set load_inst [$term getInst]
+    set kept [$load_inst isDoNotTouch]
+    $load_inst setDoNotTouch 0
+    $term disconnect
+    $term connect $in_net
+    $load_inst setDoNotTouch $kept
+  }
+  odb::dbNet_destroy $out_net
+  if {[$in_net getWire] ne "NULL"} { odb::dbWire_destroy [$in_net getWire] }
+}
+
+# Put a delay cell in front of the given loads of one net, beside the given cell
+proc add_clock_cell {cell name loads beside} {
+  set block [ord::get_db_block]
+  set kept {}
+  foreach load $loads {
+    set load_inst [$block findInst [file dirname $load]]
+    if {[$load_inst isDoNotTouch]} {
+      lappend kept $load_inst
+      $load_inst setDoNotTouch 0
+    }
+  }
+  lassign [$beside getLocation] x y
+  set inst [insert_buffer -buffer_cell $cell -load_pins $loads \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net]
+  foreach load_inst $kept { $load_inst setDoNotTouch 1 }
+  set inst [$block findInst [get_full_name $inst]]
+  $inst setDoNotTouch 1
+  return $inst
+}
+
+# Bring each clock gate's flip-flops back onto the free ones of their group on the extracted
+# wires by whole delay cells in front of the gate, or in front of a corridor tap's free loads
+# where the clock stage put delay cells there. Routing left the gates up to 25 ps from where the
+# clock stage had balanced them. The cells are counted from the step that a routed delay cell
+# gives, since the timer's estimate for a new cell's wires read about two thirds of it.
+proc balance_gates {cell corners step} {
+  set block [ord::get_db_block]
+  dict for {name group} [gate_groups] {
+    lassign $group flops peers
+    set gate [$block findInst $name]
+    set clock [$gate findITerm CLK]
+    set late [gate_lateness $flops $peers $corners]
+    set before $late
+    set changes 0
+    set count [expr {min(3, int(round(abs($late) / $step)))}]
+    for {set round 0} {$round < $count} {incr round} {
+      set net [$clock getNet]
+      set driver [[$net getFirstOutput] getInst]
+      set peer_cells [lmap term [$net getITerms] {
+        expr {[$term isInputSignal] && [string match peer_delay* [[$term getInst] getName]] ? [$term getInst] : [continue]}
+      }]
+      set last_peer [lindex $peer_cells 0]
+      while {$last_peer ne ""} {
+        set next ""
+        foreach term [[[$last_peer findITerm Y] getNet] getITerms] {
+          if {[$term isInputSignal] && [string match peer_delay* [[$term getInst] getName]]} { set next [$term getInst] }
+        }
+        if {$next eq ""} break
+        set last_peer $next
+      }
+      if {$late > 0 && [string match gate_delay* [$driver getName]]} {
+        drop_clock_cell $driver
+      } elseif {$late > 0 && $last_peer ne ""} {
+        set loads [lmap term [[[$last_peer findITerm Y] getNet] getITerms] {
+          expr {[$term isInputSignal] ? [pin_name $term] : [continue]}
+        }]
+        add_clock_cell $cell peer_delay $loads $last_peer
+      } elseif {$late < 0 && $last_peer ne ""} {
+        drop_clock_cell $last_peer
+      } elseif {$late < 0} {
+        add_clock_cell $cell gate_delay [list [pin_name $clock]] $gate
+      } else {
+        break
+      }
+      incr changes
+    }
+    puts [format "balance: gate %s, %d changes from %.1f ps after its group" $name $changes $before]
+  }
+}
+
+# Fine balance of the clock gates on the routed and extracted wires, by threshold-voltage swaps
+# of the delay cells in front of each gate, which need no new wires. A whole delay cell moved a
+# gate's flip-flops by about 20 ps once routed.
+proc fine_balance_gates {corners} {
+  set block [ord::get_db_block]
+  dict for {name group} [gate_groups] {
+    lassign $group flops peers
+    set gate [$block findInst $name]
+    set cells {}
+    set net [[$gate findITerm CLK] getNet]
+    while {[llength $cells] < 2} {
+      set driver [[$net getFirstOutput] getInst]
+      if {![string match gate_delay* [$driver getName]]} break
+      lappend cells $driver
+      set net [[$driver findITerm A] getNet]
+    }
+    if {![llength $cells]} continue
+    set before [gate_lateness $flops $peers $corners]
+    set start [lmap cell $cells { cell_vt $cell }]
+    set best $start
+    set best_late $before
+    set choices {{}}
+    foreach cell $cells {
+      set grown {}
+      foreach choice $choices {
+        foreach vt {SL L R} { lappend grown [concat $choice $vt] }
+      }
+      set choices $grown
+    }
+    foreach choice $choices {
+      foreach cell $cells vt $choice { swap_vt $cell $vt }
+      set late [gate_lateness $flops $peers $corners]
+      if {abs($late) < abs($best_late)} {
+        set best $choice
+        set best_late $late
+      }
+    }
+    foreach cell $cells vt $best { swap_vt $cell $vt }
+    puts [format "balance: gate %s, delay cells %s to %s, its flip-flops %.1f ps after their group, %.1f before" \
+      $name [join $start ""] [join $best ""] $best_late $before]
+  }
+}

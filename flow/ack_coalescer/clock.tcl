@@ -34,10 +34,6 @@ proc pin_xy {term} {
   list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
 }
 
-proc pin_name {term} {
-  return "[[$term getInst] getName]/[[$term getMTerm] getName]"
-}
-
 # Keep the clock gates as synthesis made them, for the equivalence check
 set clock_gates [lmap inst [$block getInsts] {
   expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst getName] : [continue]}
@@ -197,37 +193,6 @@ proc update_routes {} {
   global_route -start_incremental
 }
 
-# Flip-flop clock pins below a clock gate, through the buffers of its own tree
-proc gated_flops {gate} {
-  flops_below [[$gate findITerm GCLK] getNet]
-}
-
-proc flops_below {net} {
-  set pins {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach term [$net getITerms] {
-      if {![$term isInputSignal]} continue
-      set inst [$term getInst]
-      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-        lappend nets [[$inst findITerm Y] getNet]
-      } else {
-        lappend pins [string map {\\ ""} [pin_name $term]]
-      }
-    }
-  }
-  return $pins
-}
-
-proc move_gate {gate net} {
-  set clock [$gate findITerm CLK]
-  $gate setDoNotTouch 0
-  $clock disconnect
-  $clock connect $net
-  $gate setDoNotTouch 1
-}
-
 # Offset of a group's mean arrival from its aim, on the mean over the balance corners: the
 # slices' flip-flops, or another group's mean less a lead. Wire is a larger share of the
 # slices' trunk than of a delay chain, so the trunk is relatively slower at FF.
@@ -241,37 +206,14 @@ proc group_gap {pins {reference {}} {lead 0}} {
 }
 
 # Raise each clock gate up its tree, one buffer at a time and no further than its tap, until its
-# flip-flops come before the ungated ones of their group, and then delay it by whole cells. The tree builder does not balance a gated branch, and
-# a gate hung at the leaves clocked its station's flip-flops about 100 ps after the rest.
-set gates [lmap inst [$block getInsts] {
-  expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}
-}]
-set gated {}
-foreach gate $gates {
-  dict set gated [$gate getName] [gated_flops $gate]
-}
-set all_gated {}
-foreach flops [dict values $gated] {
-  foreach pin $flops { dict set all_gated $pin 1 }
-}
+# flip-flops come before the free ones of their group, and then delay it by whole cells. The
+# tree builder does not balance a gated branch, and a gate hung at the leaves clocked its
+# station's flip-flops up to 141 ps after the rest.
 set tap_corners $clock_balance_corners
 set clock_balance_corners $gate_balance_corners
-set peer_groups [clock_groups]
-dict set peer_groups clk_reg [lmap pin [all_registers -clock clk_reg -clock_pins -edge_triggered] {
-  set cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
-  expr {[string match ICG* [get_property $cell name]] ? [continue] : [get_full_name $pin]}
-}]
-foreach gate $gates {
-  set flops [dict get $gated [$gate getName]]
-  set peers {}
-  dict for {name pins} $peer_groups {
-    if {[lindex $flops 0] in $pins} {
-      set peers [lmap pin $pins { expr {[dict exists $all_gated $pin] ? [continue] : $pin} }]
-    }
-  }
-  if {![llength $flops] || ![llength $peers]} {
-    error "clock: no flip-flops or no ungated group beside the gate [$gate getName]"
-  }
+set gate_groups [gate_groups]
+foreach gate [lmap name [dict keys $gate_groups] { $block findInst $name }] {
+  lassign [dict get $gate_groups [$gate getName]] flops peers
   set clock [$gate findITerm CLK]
   set late [expr {-[group_gap $flops $peers]}]
   set before $late
@@ -425,7 +367,7 @@ puts "clock: before repair, setup [worst_slack -max] ps, hold [worst_slack -min]
 # Repair setup at SS, then hold at SS and FF
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $early_hold_margin
 adopt_free_cells
 detailed_placement
 global_route -end_incremental

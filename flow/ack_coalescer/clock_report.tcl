@@ -34,6 +34,87 @@ proc clock_groups {} {
   return $groups
 }
 
+# Flip-flop clock pins below a clock gate, through the buffers of its own tree
+proc gated_flops {gate} {
+  flops_below [[$gate findITerm GCLK] getNet]
+}
+
+proc flops_below {net} {
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        lappend pins [string map {\\ ""} [pin_name $term]]
+      }
+    }
+  }
+  return $pins
+}
+
+proc move_gate {gate net} {
+  set clock [$gate findITerm CLK]
+  $gate setDoNotTouch 0
+  $clock disconnect
+  $clock connect $net
+  $gate setDoNotTouch 1
+}
+
+proc pin_name {term} {
+  return "[[$term getInst] getName]/[[$term getMTerm] getName]"
+}
+
+# Each clock gate's flip-flops, and the free flip-flops of the group that holds them: a place
+# group of clk, or clk_reg
+proc gate_groups {} {
+  set block [ord::get_db_block]
+  set gates [lmap inst [$block getInsts] {
+    expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}
+  }]
+  set gated {}
+  set all_gated {}
+  foreach gate $gates {
+    set flops [gated_flops $gate]
+    dict set gated [$gate getName] $flops
+    foreach pin $flops { dict set all_gated $pin 1 }
+  }
+  set groups [clock_groups]
+  dict set groups clk_reg [lmap pin [all_registers -clock clk_reg -clock_pins -edge_triggered] {
+    set cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
+    expr {[string match ICG* [get_property $cell name]] ? [continue] : [get_full_name $pin]}
+  }]
+  set result {}
+  foreach gate $gates {
+    set flops [dict get $gated [$gate getName]]
+    set peers {}
+    dict for {name pins} $groups {
+      if {[lindex $flops 0] in $pins} {
+        set peers [lmap pin $pins { expr {[dict exists $all_gated $pin] ? [continue] : $pin} }]
+      }
+    }
+    if {![llength $flops] || ![llength $peers]} {
+      error "gate_groups: no flip-flops or no free group beside the gate [$gate getName]"
+    }
+    dict set result [$gate getName] [list $flops $peers]
+  }
+  return $result
+}
+
+# How late a gate's flip-flops are against the free ones of their group, on the mean over
+# the given corners
+proc gate_lateness {flops peers corners} {
+  set late 0.0
+  foreach corner $corners {
+    set late [expr {$late + ([mean_arrival $flops $corner] - [mean_arrival $peers $corner]) / [llength $corners]}]
+  }
+  return $late
+}
+
 # Clock tree delay inside a slice from its view at one corner and clock slew, midway between
 # its earliest and latest flip-flop
 proc slice_insertion {corner slew} {

@@ -35,9 +35,10 @@ read_extracted_parasitics 5_route
 report_eco before
 set cells_before [llength [[ord::get_db_block] getInsts]]
 
-# Balance the clock taps on the extracted wires and route the changes
+# Balance the clock gates and then the taps on the extracted wires, and route the changes
 report_taps before
 global_route -start_incremental
+balance_gates $clock_delay_cell $gate_balance_corners $gate_delay_step
 balance_taps $clock_delay_cell $divider_lead
 adopt_free_cells
 detailed_placement
@@ -73,4 +74,6 @@ if {$markers > 0} {
   error "eco: $markers markers left, listed in $drc_report"
 }
 read_extracted_parasitics 5_3_eco
+fine_balance_gates $clock_balance_corners
+save_stage 5_3_eco
 report_eco after

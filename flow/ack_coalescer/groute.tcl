@@ -28,7 +28,7 @@ puts "groute: on global routes, setup [worst_slack -max] ps, hold [worst_slack -
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $early_hold_margin
 adopt_free_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/reports/5_1_grt.congestion.rpt

@@ -82,7 +82,8 @@ set clock_no_hold_wait 1
 set clock_balance_corners {slow}
 set gate_balance_corners {slow fast}
 set clock_delay_cell BUFx2_ASAP7_75t_L
-set peer_delay_from 20.0
+set peer_delay_from 10.0
+set gate_delay_step 20.0
 
 # Threshold voltage of the clk_reg divider, its inverter and the buffer that defines clk_reg
 set clock_generator_vt SL
@@ -102,6 +103,10 @@ set scan_enable_cycles 6
 # Timing repair, in ps
 set setup_margin 10
 set hold_margin 10
+# Hold margin before the ECO stage, which balances the taps again on the extracted wires and
+# moves clk_reg by up to 20 ps. Hold repaired to the full margin before then was up to 40 ps
+# more than the final clocks needed on paths from clk into clk_reg.
+set early_hold_margin -20
 
 # Routing: the share of each layer kept back from the global router
 set route_adjustment 0.25
