@@ -1,4 +1,5 @@
 // Clock gating testbench
+
 module ack_gating_tb;
   timeunit 1ns;
   timeprecision 1ps;
