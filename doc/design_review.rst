@@ -167,3 +167,47 @@ Second review
      - The case does not hold as stated. Port budgets count from the mean clock arrival at the port registers, as the sign-off measures them, and the chip balances its tree to that arrival. What the case does require, port registers close to the mean arrival, is held by the sign-off's port skew check.
      - Sign-off timing of the top in run SO3: port skew 20.8 ps against 44 ps
      - Passed
+
+Release 1.2 review
+------------------
+
+The gated memory and register clocks of release 1.2 were reviewed against
+the requirements, the RTL of release 1.1, the slice's clock script and the
+records of release 1.1, before the RTL changed. The figures below are from
+run SO8, the release run of 1.2, and from the builds in the run record,
+section Release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 16 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 13
+     - An ICGx1 that must not be resized drives the SRAM's 25 fF clock pin: about 184 ps of delay and 356 ps of slew at SS, against 47 ps from the leaf buffer copy. The SRAMs would be clocked about 150 ps late and break their own slew limit of 227 ps.
+     - High
+     - The gate drives the macro's own copy of the leaf buffer beside the clock pin, and takes its clock from the tree net one buffer above the leaf of the read-data registers. The move of gates to the middle of their sinks leaves the memory gates out.
+     - ``make sram-clocks`` on the routed slice: clock slew 37.0 to 39.0 ps at SS and 19.5 to 21.4 ps at FF; each SRAM 2.8 ps before to 6.7 ps after its read-data registers at SS and 3.7 ps before to 3.1 ps after at FF
+     - Passed
+   * - 14
+     - The configuration link's bit 0 is ``tick``, not a valid. With its data gated behind bit 0, a threshold or ACK delay written between ticks reaches the slices only at the next tick, 1,125 cycles after reset at the default period, and never with a tick period of 0.
+     - High
+     - Only the descriptor and event stations are gated. The configuration stations stay on the free clock.
+     - ``+test=regs`` and ``+test=workload`` (threshold and ACK delay changed in mid-traffic) on the RTL and on both netlists in the sign-off's bench and gate-level runs of SO8
+     - Passed
+   * - 15
+     - A gated read-data register leaves the SRAM no free leaf to be level with, and a memory gate behind the read-data gate loses a lone read, because ``ram_ce`` and ``s1_valid`` are high in different cycles.
+     - High
+     - Each bank's read-data register stays on the free clock beside its macro and keeps its load enable.
+     - The slice's clock stage found a free leaf for every SRAM (16 to 18 of a bank's 62 read-data registers on it, 2 of the wheel's 3); ``+test=latency`` and ``+test=forward`` (single arrivals and back-to-back arrivals) on the gated RTL and netlists
+     - Passed
+   * - 16
+     - Armed map words of 8 entries give 128 gates per slice. Each gate edge adds scan hops between flip-flops on different branches, at about one hold buffer per hop, against 210 hold buffers of headroom flat and 16 tree cells per slice.
+     - Medium
+     - Words of 32 entries: 32 gates per slice. The hops were counted on the routed levels (``make scan-hops``).
+     - Slice hops across a gate edge 625 in release 1.1, 774 in 1.2; hold buffers per slice 1,608 to 1,479 (``make cell-classes``); tree cells per slice 684 to 751
+     - Open: the hold buffers fell, but the tree aim of 700 cells is missed (751), see the run record

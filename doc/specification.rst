@@ -524,8 +524,8 @@ ps, which took a third more buffers and about 25 ps more insertion delay.
 
 In a slice, the tree builder would put the SRAM clock pins on a separate
 macro tree. The slice flow disconnects them before the tree is built and
-hangs them on the register tree afterwards, level with the bank flip-flops
-within 20 ps. The read path of a bank needs no useful skew, and an SRAM
+hangs them on the register tree afterwards through their gates, level with
+the bank flip-flops within 20 ps. The read path of a bank needs no useful skew, and an SRAM
 clocked late would add to the macro's hold requirement of 50 ps at every
 macro input. Hold repair pads the macro inputs instead. The clock buffers
 are LVT and the clock nets run on M5 and M6, because an RVT tree does not
@@ -555,6 +555,78 @@ The two tree budgets add to 470 ps. That leaves 125 ps to the ``clk``
 insertion limit, of which the 5% late derate takes about 24 ps. The
 clock tree runs report the insertion delay for each slice instance and each
 macro class at the SS and FF corners.
+
+Clock gates
+-----------
+
+Release 1.2 gates the clocks of the SRAMs and of the registers that load on
+a condition, because their clock pins set the clock network power: each
+SRAM's view charges a fixed energy on every clock edge, enabled or not.
+Every gate is an ``ack_clock_gate`` (an ICGx1) with ``scan_en`` on its test
+enable, so that shift clocks every register and macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Gates
+     - Enable
+   * - SRAM, each of the 20
+     - 1 each
+     - the term that drives the macro's chip enable
+   * - Bank operation stage (``s1_op``)
+     - 1 per bank
+     - ``issue``
+   * - Bank read stage, the read data apart
+     - 1 per bank
+     - ``s1_valid``
+   * - Bank update stage (``wb_data``, ``wb_armed``, ``ev_q``)
+     - 1 per bank
+     - ``s2_valid``
+   * - Bank previous write-back (``prev_data``, ``prev_armed``)
+     - 1 per bank
+     - ``wb_write``
+   * - Armed map, words of 32 entries
+     - 8 per bank
+     - a write to the word
+   * - Descriptor and event station data
+     - 1 per station, 12
+     - the station's valid bit
+   * - Register block configuration registers
+     - 1 per register, 4
+     - reset, or an accepted write to the register
+   * - Ingress and event queue entries (since release 1.0)
+     - 1 per entry, 110 per slice
+     - a push to the entry
+
+A slice has 163 gates and the top 16. Each bank's read-data register stays
+on the free clock beside its macro with its load enable, because it is the
+register that the SRAM's clock is levelled against. The configuration
+stations stay on the free clock, because their bit 0 is ``tick`` and a
+threshold or ACK delay must reach the slices within 8 cycles of its write.
+Valid bits, counters and every register that must see reset in one cycle
+stay on the free clock. The data of a gated station holds while its valid is
+low, and no unit reads it then.
+
+An SRAM's gate cannot drive the macro's 25 fF clock pin. The slice flow
+takes each SRAM's clock pin and its gate off the tree before the tree is
+built, then places the gate beside the macro ahead of a copy of the leaf
+buffer that clocks most of the macro's read-data registers, and clocks the
+gate from the tree net one buffer above that leaf. Gate and copy then stand
+for the two buffers above the registers. The slice's ECO stage gives each
+copy the threshold-voltage twin that levels the macro with its read-data
+registers at SS.
+
+At the top, the tree builder does not balance a branch behind a gate. The
+clock stage raises each gate up its tap's tree, one buffer at a time, until
+its flip-flops come before the free ones of their group, and then puts
+whole delay cells in front of the gate. Where a corridor's gate reaches its
+tap and is still late, the tap's few free flip-flops get the delay cells
+instead. The ECO stage balances the gates again on the extracted wires, by
+whole cells before the taps and by threshold-voltage swaps after routing.
+The top's scan chains take the flip-flops behind one gate together into one
+chain, because each scan hop between a gated and a free branch needs about
+one hold buffer.
 
 Timing budgets
 --------------
@@ -632,8 +704,10 @@ the ordinary same-edge check, which no multicycle budget relaxes.
 
 ``make check-scan-enable``, part of ``make checks``, times ``scan_en`` with
 the case analysis removed, flat on the extracted routed levels, to every
-flip-flop's SE pin and every clock gate's test enable. In run SO6 it gave
-these worst slacks:
+flip-flop's SE pin and every clock gate's test enable. In run SO8 the worst
+setup slack against the shift period was +3,307.9 ps at the top (at a
+station's clock gate) and +3,802.9 ps in the slices, and the worst hold
+slack at FF +121.6 ps. In run SO6 it gave these worst slacks:
 
 .. list-table::
    :header-rows: 1
@@ -767,8 +841,10 @@ The requirements' 118,000 cells as placed are the synthesized design, four
 slices of about 26,000 cells and a top of about 14,000. Scan flip-flops take
 the place of synthesized flip-flops one for one, so scan adds no cells. The
 figure that compares with the 118,000 is therefore the synthesized logic as
-placed, 114,014 cells in runs SO3 and SO4 and 113,990 in run SO6 (release 1.1),
-whose clock trees and repair removed a few more synthesized buffers. The layout adds clock trees, timing repair,
+placed, 114,014 cells in runs SO3 and SO4, 113,990 in run SO6 (release 1.1),
+whose clock trees and repair removed a few more synthesized buffers, and
+110,824 in run SO8 (release 1.2), whose clock gates replace the load
+multiplexers of the gated registers. The layout adds clock trees, timing repair,
 hold buffers and the scan-enable trees to it. Taps and fill are counted
 apart. ``make cell-classes`` counts the placed cells of each level by class.
 
@@ -783,7 +859,9 @@ buffers in run SO4: 6,902 and 137,174. Release 1.1's shorter clock
 distribution (run SO6, which the table above counts) brought the clock tree
 cells from 4,381 to 2,923 and the hold buffers to 6,721 by this count, most of
 the drop at the top, where paths from ``clk`` into the register block had
-needed them (Runs, section Clock distribution). The scan-enable trees serve 8,779 scan flip-flops
+needed them (Runs, section Clock distribution). Release 1.2 (run SO8, which
+the table above now counts) has 3,295 clock tree cells and 6,239 hold
+buffers by this count (Runs, section Release 1.2). The scan-enable trees serve 8,779 scan flip-flops
 in a slice and 3,971 in the top, about one buffer for 17 flip-flops. Only
 the hold buffers and the clock trees were traced to their cause. The repair
 buffers and the scan-enable trees were not analyzed further.

@@ -355,6 +355,25 @@ slice reset of a single cycle, which the specification does not allow, so
 no legal input reaches it at a port. ``reset_pipe`` resets the block while
 every bank's stage 1 holds an update. The mutant stays listed as a survivor.
 
+Release 1.2 added clock gates, and the check drew its mutants again from the
+new RTL. The slice's survivors were 92 (unchanged) and 94, which is mutant
+95 above under a new number: the reset of ``s1_valid`` in a bank's address
+stage. The testbench ``tb/ack_gating_tb.sv`` stands beside the locked one
+and is listed in both sign-off configurations as an extra bench. Its run
+``test=pulse`` sends one ``ack_req`` descriptor to a fresh flow in each of
+the 16 banks, pulls ``rst_n`` low for one cycle 0 to 4 cycles later, and
+checks that no record leaves the block after the pulse and that the flow's
+next descriptor gets exactly the first ACK. Under mutant 94 a record
+appears 10 to 12 cycles after the pulse in bank 3 of every slice. A reset
+of one cycle lies outside the Interface specification (section Resets), so
+the test checks a property of this design beyond its interface; with a
+pulse 6 or more cycles after a transfer the design itself can still emit
+the record that was already on its way, so the test keeps to 0 to 4. The
+sign-off counts an extra bench in its coverage and mutants checks but not
+at a release (``--release``), where 94 stays a survivor of the locked bench
+alone. Mutant 92 stays a survivor for the reason given above. The top has
+no survivor.
+
 A probe bound into the bank pipelines, which is not kept in the repository,
 counted the cases in simulation. ``quiet_timer`` put a descriptor in stage 1
 behind a timer operation that wrote nothing once in each of the 16 banks, and
