@@ -199,7 +199,7 @@ and CI proves both placed netlists equal to the RTL. These items stay open:
   than the check's 5 ps. A trial build that repaired hold to 0 ps before the
   ECO stage read +70.9 ps at sign-off and +83.7 ps in the flow, 12.8 ps
   apart; it was not released. The cause of the port wire's difference was
-  not found.
+  not found (pending row `correlation`).
 - Release 1.2 misses its aim of at most 700 tree buffers per slice (751);
   the release note gives the cause (pending row `tree_cells`).
 - The top's synthesized netlist has 12,979 cells against 11,800 in the
