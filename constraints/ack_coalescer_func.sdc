@@ -6,10 +6,10 @@ source /opt/signoff/sdc.tcl
 set clk_period 888.9
 create_clock -name clk -period $clk_period [get_ports clk]
 
-# clk_reg is defined on the buffer after the divider flip-flop, because the
-# clock tree builder stops on a generated clock at a register output.
-create_generated_clock -name clk_reg -source [get_ports clk] -divide_by 2 \
-    [get_pins u_clk_div.u_buf/Y]
+# clk_reg is clk behind the divider's clock gate, which passes every second rising edge and
+# keeps the high phase of clk.
+create_generated_clock -name clk_reg -source [get_ports clk] -edges {1 2 5} \
+    [get_pins u_clk_div.u_gate.u_icg/GCLK]
 set clk_reg_period [expr {2 * $clk_period}]
 
 set_clock_uncertainty -setup 25 [all_clocks]

@@ -27,11 +27,12 @@ specification, section Timing budgets). Keep it toggling at every ``clk``
 edge in both modes and during both resets, because the register block and
 scan chain 16 need ``clk_reg`` edges then.
 
-``clk_reg`` rises at the ``clk`` edge that samples ``clk_reg_phase`` high,
-which is the edge on which the master's clock rises. The block adds its own
-clock tree delay, so its register block sees ``clk_reg`` at its mean arrival,
-like every other register of the block. After power-up ``clk_reg`` is unknown
-until the first ``clk`` edge, and from then on it follows ``clk_reg_phase``.
+``clk_reg`` rises at the ``clk`` edge that follows a cycle in which
+``clk_reg_phase`` was high, which is the edge on which the master's clock
+rises, and falls half a ``clk`` period later. The block adds its own clock
+tree delay, so its register block sees ``clk_reg`` at its mean arrival, like
+every other register of the block. After power-up ``clk_reg`` is unknown
+until the second ``clk`` edge, and from then on it follows ``clk_reg_phase``.
 
 Every port budget counts from the mean clock arrival at the block's port
 registers, not from the clock pin. The block's own tree is therefore not
@@ -46,7 +47,7 @@ The Liberty views time every arc from the ``clk`` pin, with the block's own
 tree inside the arc. Balanced as above, the chip's registers on a link are
 clocked later than the block's ``clk`` pin by the block's mean insertion
 delay to the port registers of that link. On ``clk_reg`` this delay also
-includes the divider and the ``clk_reg`` tree, so the register master's
+includes the divider's clock gate and the ``clk_reg`` tree, so the register master's
 clock is balanced on its own. Any difference between the chip's arrival and the block's mean
 arrival comes out of the budget of every port on that clock.
 
@@ -176,8 +177,9 @@ Chains 0 to 7 and ``scan_en`` are on the west edge, chains 8 to 15 on the
 east edge, and chain 16 on the west edge beside the register port.
 Chains 0 to 15 shift on ``clk``. Chain 16 holds the register domain and
 shifts on ``clk_reg``, so ``clk_reg_phase`` must keep toggling in shift mode,
-and chain 16 moves one bit every two ``clk`` cycles. The ``clk_reg`` divider
-is not scanned.
+and chain 16 moves one bit every two ``clk`` cycles. The flip-flop of the
+``clk_reg`` divider is not scanned, and its clock gate's test enable is tied
+low.
 
 The scan flip-flops have only an inverting output, and each of them passes
 the inverse of its scan input to the next one. A chain with an odd number of

@@ -122,16 +122,17 @@ straight from a flip-flop.
 Clocks
 ------
 
-``clk_reg`` is made by a flip-flop on ``clk`` that samples ``clk_reg_phase``.
-``clk_reg`` therefore rises at the ``clk`` edge that samples
-``clk_reg_phase`` high, and falls at the edge that samples it low, one cycle
-after the input changed. You must drive
+``clk_reg`` is ``clk`` behind a clock gate. A flip-flop on ``clk`` samples
+``clk_reg_phase`` at every ``clk`` edge, and the gate passes the next rising
+edge of ``clk`` only when that flip-flop holds a low. You must drive
 ``clk_reg_phase`` so that it toggles at every ``clk`` edge, in phase with the
 clock of the register master: drive it high in the ``clk`` cycle that ends
 with the ``clk`` edge on which the master's clock rises. ``clk_reg`` then
 rises on the same ``clk`` edges as the master's clock, with the block's own
-clock tree delay. Neither reset touches this flip-flop, so ``clk_reg`` keeps
-running through both resets and in scan shift.
+clock tree delay, and stays high for half a ``clk`` period. Neither reset
+touches the flip-flop, and scan leaves it and the gate's test enable out, so
+``clk_reg`` keeps running through both resets and at half the shift clock in
+scan shift.
 
 The two clocks are synchronous. Every path between them is timed as a
 single-cycle path of ``clk``, and there is no asynchronous crossing.

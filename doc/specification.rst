@@ -247,14 +247,17 @@ and the block must reach these floors:
 Clocks and resets
 -----------------
 
-``clk`` enters at the middle of the south edge. ``clk_reg`` is made in the
-top's clock wrapper by one flip-flop on ``clk`` that samples
-``clk_reg_phase`` at every edge. The generated clock, a divide-by-2 of
-``clk``, is defined on a buffer after this flip-flop, because the tree
-builder cannot take a generated clock on the flip-flop's own output. Neither
-reset reaches the flip-flop and it is not scanned, so ``clk_reg`` runs
-through both resets and in shift mode. The phase rule for ``clk_reg_phase``
-is given in the Interface specification, section Clocks.
+``clk`` enters at the middle of the south edge. ``clk_reg`` is ``clk``
+behind one clock gate in the top's clock wrapper (``u_clk_div``). A
+flip-flop on ``clk`` samples ``clk_reg_phase`` at every edge, and the gate's
+enable is its inverse, so the gate passes every second rising edge of
+``clk``. Its test enable is tied low, so ``clk_reg`` also runs at half the
+clock in scan shift. The generated clock is defined on the gate's output
+with edges 1, 2 and 5 of ``clk``: it rises on the same ``clk`` edges as the
+master's clock and stays high for half a ``clk`` period. Neither reset
+reaches the flip-flop and it is not scanned, so ``clk_reg`` runs through
+both resets and in shift mode. The phase rule for ``clk_reg_phase`` is given
+in the Interface specification, section Clocks.
 
 The two clocks are synchronous, and every path between them is timed as a
 single-cycle path of ``clk``. The design has no asynchronous clock, no
@@ -343,11 +346,11 @@ Pins
      - Edge
    * - ``desc_valid``, ``desc_data``, ``desc_ready``
      - South, within the spine's span
-   * - ``clk``, ``clk_reg_phase``
+   * - ``clk``, ``clk_reg_phase``, ``rst_n``
      - South, at the middle
    * - ``rec_valid``, ``rec_data``, ``rec_ready``
      - North, within the spine's span
-   * - ``s_axi_*``, ``rst_n``, ``s_axi_aresetn``
+   * - ``s_axi_*``, ``s_axi_aresetn``
      - West
    * - ``scan_en``, ``scan_in`` and ``scan_out`` of chains 0 to 7 and 16
      - West

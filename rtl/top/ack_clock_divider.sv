@@ -13,10 +13,13 @@ module ack_clock_divider (
     phase_q <= clk_reg_phase;
   end
 
-  // The generated clock is defined on this buffer's output.
-  BUFx4_ASAP7_75t_L u_buf (
-    .A (phase_q),
-    .Y (clk_reg)
+  // Pass the clk edge after a low phase. The test enable stays low, so that clk_reg runs at
+  // half the shift clock while the chains shift.
+  ack_clock_gate u_gate (
+    .clk     (clk),
+    .enable  (!phase_q),
+    .scan_en (1'b0),
+    .gclk    (clk_reg)
   );
 
 endmodule
