@@ -8,19 +8,15 @@ proc tap_driver {name} {
   error "balance: no trunk cell for the $name tap"
 }
 
-# Delay cells of a tap in order from its driver
+# Delay cells of a tap, which stand in front of its driver, in order from the root
 proc tap_chain {name} {
   set chain {}
   set inst [tap_driver $name]
   while {1} {
-    set next ""
-    foreach term [[[$inst findITerm Y] getNet] getITerms] {
-      if {![$term isInputSignal]} continue
-      if {[regexp "^clk_${name}_delay\[0-9\]+\$" [[$term getInst] getName]]} { set next [$term getInst] }
-    }
-    if {$next eq ""} break
-    lappend chain $next
-    set inst $next
+    set source [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$source eq "NULL" || ![regexp "^clk_${name}_delay\[0-9\]+\$" [[$source getInst] getName]]} break
+    set inst [$source getInst]
+    set chain [linsert $chain 0 $inst]
   }
   return $chain
 }
@@ -53,25 +49,11 @@ proc balance_flops {} {
   expr {$sum / [llength $::clock_balance_corners]}
 }
 
-# Add a delay cell after the last cell of a tap, beside it. A slice's tap driver drives the long
-# wire to the slice's clock pin, so that its delay cell goes before the driver instead: a small
-# delay cell on that wire made the slice's clock slew, and its flip-flops, 16 ps later again.
+# Add a delay cell in front of a tap's driver, beside it. Another tap's driver that hangs from
+# the chain, such as the divider's on the spine, stays before the new cell.
 proc add_delay_cell {name cell} {
-  if {[string match u_slice* $name]} {
-    set last [tap_driver $name]
-    set loads [list "[$last getName]/A"]
-  } else {
-    set chain [tap_chain $name]
-    set last [expr {[llength $chain] ? [lindex $chain end] : [tap_driver $name]}]
-    set net [[$last findITerm Y] getNet]
-    set loads {}
-    # Another tap's driver that hangs here, such as the divider's on the spine, stays before
-    # the new cell
-    foreach term [$net getITerms] {
-      if {![$term isInputSignal] || [regexp {^clk_[a-z_]+[0-9]+$} [[$term getInst] getName]]} continue
-      lappend loads "[[$term getInst] getName]/[[$term getMTerm] getName]"
-    }
-  }
+  set last [tap_driver $name]
+  set loads [list "[$last getName]/A"]
   # The trunk is kept from repair, and the buffer goes in only before loads that may change
   set kept {}
   foreach load $loads {
@@ -118,8 +100,8 @@ proc remove_delay_cell {name} {
   if {[$in_net getWire] ne "NULL"} { odb::dbWire_destroy [$in_net getWire] }
 }
 
-# Bring each group of top registers, and each slice, onto the slices' flip-flops, and the
-# divider onto its lead on the spine, one delay cell at a time. The trunk was balanced on
+# Bring each group of top registers, and each slice, onto the slices' flip-flops, and clk_reg's
+# registers onto their offset from the spine, one delay cell at a time. The trunk was balanced on
 # global routes, and after detailed routing some taps and both east slices arrived 13 to 38 ps
 # early at SS. Changes are counted from the measured delay of the chains' cells; the
 # incremental route then lays them out.
@@ -156,25 +138,18 @@ proc balance_taps {delay_cell lead} {
   }
 
   # The divider follows the spine as it will be
+  set corners $::clock_balance_corners
+  set ::clock_balance_corners $::register_balance_corners
   set spine [expr {[balance_arrival [dict get $groups spine]] + [dict get $changes spine] * $step}]
-  set divider [balance_arrival [list u_clk_div.phase_q\$_DFF_P_/CLK]]
+  set divider [balance_arrival [register_flops]]
+  set ::clock_balance_corners $corners
   set hung [[[[tap_driver divider] findITerm A] getNet] getName]
   set spine_chain [tap_chain spine]
-  set rehang ""
   for {set i 0} {$i < -[dict get $changes spine]} {incr i} {
     set removed [lindex $spine_chain end-$i]
     if {[[[$removed findITerm Y] getNet] getName] eq $hung} {
       set divider [expr {$divider - $step}]
       set hung [[[$removed findITerm A] getNet] getName]
-    } elseif {[[[$removed findITerm A] getNet] getName] eq $hung} {
-      # The removed cell's loads, the spine's tree, would join the divider's net and slow it
-      # (11 ps later in a trial where 20 ps earlier was meant), so the divider's tap moves one
-      # cell up the chain
-      set before [lindex $spine_chain end-[expr {$i + 1}]]
-      if {$before eq ""} { set before [tap_driver spine] }
-      set hung [[[$before findITerm A] getNet] getName]
-      set divider [expr {$divider - $step}]
-      set rehang $hung
     }
   }
   dict set changes divider [expr {round(($spine - $lead - $divider) / $step)}]
@@ -183,21 +158,6 @@ proc balance_taps {delay_cell lead} {
 
   # Apply the changes
   dict for {name count} $changes {
-    if {$name eq "divider" && $rehang ne ""} {
-      set block [ord::get_db_block]
-      set driver [tap_driver divider]
-      set term [$driver findITerm A]
-      set old_net [$term getNet]
-      set new_net [$block findNet $rehang]
-      $driver setDoNotTouch 0
-      $term disconnect
-      $term connect $new_net
-      $driver setDoNotTouch 1
-      foreach net [list $old_net $new_net] {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-      }
-      puts "balance: the divider's tap moved from [$old_net getName] to $rehang"
-    }
     for {set i 0} {$i < $count} {incr i} { add_delay_cell $name $delay_cell }
     for {set i 0} {$i < -$count} {incr i} { remove_delay_cell $name }
     puts "balance: $name tap, [format %+d $count] delay cells"
@@ -226,9 +186,9 @@ proc report_taps {when} {
     lappend text [format "%s %+.1f" $slice \
       [expr {[balance_arrival [list $slice/clk]] + [balance_flops_of $slice] - $aim}]]
   }
-  set divider [balance_arrival [list u_clk_div.phase_q\$_DFF_P_/CLK]]
-  lappend text [format "divider %+.1f (%.1f ps ahead of the spine)" [expr {$divider - $aim}] \
-    [expr {[balance_arrival [dict get $groups spine]] - $divider}]]
+  set divider [balance_arrival [register_flops]]
+  lappend text [format "clk_reg %+.1f (%.1f ps after the spine)" [expr {$divider - $aim}] \
+    [expr {$divider - [balance_arrival [dict get $groups spine]]}]]
   puts "balance: $when, ps after the slices' flip-flops: [join $text {, }]"
 }
 
@@ -310,8 +270,10 @@ proc fine_balance_taps {lead} {
   # Groups, the spine first since the divider hangs from its chain
   set groups [clock_groups]
   foreach name {spine west_south west_north east_south east_north divider} {
+    set corners $::clock_balance_corners
     if {$name eq "divider"} {
-      set pins [list u_clk_div.phase_q\$_DFF_P_/CLK]
+      set ::clock_balance_corners $::register_balance_corners
+      set pins [register_flops]
       set target [expr {[balance_arrival [dict get $groups spine]] - $lead}]
     } else {
       set pins [dict get $groups $name]
@@ -332,7 +294,9 @@ proc fine_balance_taps {lead} {
       set gap $new_gap
       incr swaps
     }
-    puts [format "balance: %s tap, %d delay cells to %s, %+.1f ps from its aim" $name $swaps $vt [expr {-$gap}]]
+    puts [format "balance: %s tap, %d delay cells to %s, %+.1f ps from its aim at %s" $name $swaps $vt [expr {-$gap}] \
+      [join $::clock_balance_corners " and "]]
+    set ::clock_balance_corners $corners
   }
 }
 

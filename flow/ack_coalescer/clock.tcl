@@ -26,8 +26,9 @@ set row_y1 [ord::dbu_to_microns [[[$block findInst [lindex $slices 0]] getBBox] 
 set die_w [ord::dbu_to_microns [[$block getDieArea] xMax]]
 set die_h [ord::dbu_to_microns [[$block getDieArea] yMax]]
 set middle [expr {$die_w / 2}]
-set divider [[$block findInst u_clk_div.phase_q\$_DFF_P_] findITerm CLK]
-set reg_net [[[$block findInst u_clk_div.u_buf] findITerm Y] getNet]
+set divider [[$block findInst $register_clock_gate] findITerm CLK]
+set reg_net [[$divider getInst] findITerm GCLK]
+set reg_net [$reg_net getNet]
 
 proc pin_xy {term} {
   lassign [$term getAvgXY] found x y
@@ -71,6 +72,28 @@ proc tap_loads {pins} {
 }
 set tap_taken {}
 
+# Move a cell to a place, in the region that holds it or in none
+proc place_in_region {inst x y} {
+  set block [ord::get_db_block]
+  set px [ord::microns_to_dbu $x]
+  set py [ord::microns_to_dbu $y]
+  set home NULL
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$px >= [$box xMin] && $px < [$box xMax] && $py >= [$box yMin] && $py < [$box yMax]} {
+        set home [lindex [$region getGroups] 0]
+      }
+    }
+  }
+  if {[$inst getGroup] ne "NULL" && [$inst getGroup] ne $home} {
+    [$inst getGroup] removeInst $inst
+  }
+  if {$home ne "NULL" && [$inst getGroup] eq "NULL"} {
+    $home addInst $inst
+  }
+  $inst setLocation [expr {$px - [[$inst getMaster] getWidth] / 2}] $py
+}
+
 # Insert one trunk buffer and return its output net. insert_buffer legalizes the new cell at
 # once, and a cell takes the region of its loads or none: a slice's clock driver, with no
 # region, landed 67 um from its pin outside the corridor's region. So each trunk cell joins the
@@ -89,23 +112,7 @@ proc trunk_buffer {cell name x y loads} {
     -buffer_name $name -net_name ${name}_net]
   foreach load_inst $kept { $load_inst setDoNotTouch 1 }
   set inst [$block findInst [get_full_name $inst]]
-  set px [ord::microns_to_dbu $x]
-  set py [ord::microns_to_dbu $y]
-  set home NULL
-  foreach region [$block getRegions] {
-    foreach box [$region getBoundaries] {
-      if {$px >= [$box xMin] && $px < [$box xMax] && $py >= [$box yMin] && $py < [$box yMax]} {
-        set home [lindex [$region getGroups] 0]
-      }
-    }
-  }
-  if {[$inst getGroup] ne "NULL" && [$inst getGroup] ne $home} {
-    [$inst getGroup] removeInst $inst
-  }
-  if {$home ne "NULL" && [$inst getGroup] eq "NULL"} {
-    $home addInst $inst
-  }
-  $inst setLocation [expr {$px - [[$inst getMaster] getWidth] / 2}] $py
+  place_in_region $inst $x $y
   lappend ::trunk_cells $inst
   [$inst findITerm Y] getNet
 }
@@ -144,19 +151,14 @@ foreach side {west east} first {0 2} offset {-4 4} {
 }
 detailed_placement
 
-# The clk_reg divider, the inverter after it and the buffer that defines clk_reg start clk_reg's
-# tree, so their delay is clock insertion, and it is also the hold that every path from clk into
-# clk_reg's registers must cover. They take their SLVT twins.
-set reg_input [[[$block findInst u_clk_div.u_buf] findITerm A] getNet]
-set inverter [[$reg_input getFirstOutput] getInst]
-foreach inst [list [$divider getInst] $inverter [$block findInst u_clk_div.u_buf]] {
-  set master [[$inst getMaster] getName]
-  if {![regsub {_ASAP7_75t_(R|L)$} $master "_ASAP7_75t_$clock_generator_vt" twin]} {
-    error "clock: [$inst getName] is $master, with no twin"
-  }
-  replace_cell [$inst getName] $twin
-  puts "clock: [$inst getName] from $master to $twin"
-}
+# Put clk_reg's gate beside its tap at the middle, so that clk_reg's tree starts there as the
+# taps of clk do
+set reg_gate [$divider getInst]
+set reg_tap [dict get $taps divider]
+set reg_tap_cell [[$reg_tap getFirstOutput] getInst]
+lassign [$reg_tap_cell getLocation] x y
+place_in_region $reg_gate [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 0.27}]
+detailed_placement
 
 # Build the trees below the taps, below each clock gate, and clk_reg's own tree
 set tree_nets [list [$reg_net getName]]
@@ -302,17 +304,19 @@ foreach gate [lmap name [dict keys $gate_groups] { $block findInst $name }] {
 
 set clock_balance_corners $tap_corners
 
-# Delay each group's tap until its registers sit on the slices' flip-flops. The divider is the
-# port register of clk_reg_phase, so it stays within the port-register limit of the spine's
-# mean, and is clocked divider_lead ps ahead of it to bring clk_reg that much earlier. Its tap
-# hangs from the spine's chain, as far along as it stays early, so that clk and clk_reg share
-# most of their clock path and timing between them loses less to derates.
+# Delay each group's tap until its registers sit on the slices' flip-flops, and clk_reg's
+# registers register_clock_offset ps after the spine's. The delay cells go in front of the tap's
+# driver, which keeps driving the tree: a delay cell after it drove the spine's tree and the
+# gates hung on the tap at a slew of 305 ps. clk_reg's tap hangs from the spine's
+# chain, as far along as it stays early, so that clk and clk_reg share most of their clock path
+# and timing between them loses less to derates.
 set delay_cell $clock_delay_cell
 set spine_chain {}
 foreach name {spine west_south west_north east_south east_north divider} {
-  set pins [expr {$name eq "divider" ? [list [pin_name $divider]] : [dict get $groups $name]}]
+  set pins [expr {$name eq "divider" ? [register_flops] : [dict get $groups $name]}]
   set reference [expr {$name eq "divider" ? [dict get $groups spine] : {}}]
-  set lead [expr {$name eq "divider" ? $divider_lead : 0}]
+  set lead [expr {$name eq "divider" ? -$register_clock_offset : 0}]
+  if {$name eq "divider"} { set clock_balance_corners $register_balance_corners }
   set net [dict get $taps $name]
   set driver [lindex [lmap term [$net getITerms] { expr {[$term isOutputSignal] ? [$term getInst] : [continue]} }] 0]
   if {$name eq "divider"} {
@@ -338,9 +342,9 @@ foreach name {spine west_south west_north east_south east_north divider} {
     set gap [group_gap $pins $reference $lead]
     if {$count > 0 && $gap < $step / 2} break
     if {$count == 0 && $gap <= 0} break
+    set net [trunk_buffer $delay_cell clk_${name}_delay [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
+      [list [pin_name [$driver findITerm A]]]]
     if {$name eq "spine"} { lappend spine_chain $net }
-    set loads [lmap term [$net getITerms] { expr {[$term isInputSignal] ? [pin_name $term] : [continue]} }]
-    set net [trunk_buffer $delay_cell clk_${name}_delay [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $loads]
     incr count
     update_routes
     set step [expr {$gap - [group_gap $pins $reference $lead]}]
@@ -348,6 +352,8 @@ foreach name {spine west_south west_north east_south east_north divider} {
       error "clock: a delay cell on the $name tap gained nothing"
     }
   }
+  if {$name eq "spine"} { lappend spine_chain [dict get $taps spine] }
+  set clock_balance_corners $tap_corners
   puts [format "clock: %s tap, %d delay cells, %.1f ps before its aim at %s" \
     $name $count [group_gap $pins $reference $lead] [join $::clock_balance_corners " and "]]
 }

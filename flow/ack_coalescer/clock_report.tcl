@@ -6,8 +6,8 @@ proc slice_names {} {
   }]
 }
 
-# The clk registers by place, all but the divider and the clock gates: the spine, and the
-# stations in each corridor beside an outer slice
+# The clk registers by place, all but the clock gates: the spine, and the stations in each
+# corridor beside an outer slice
 proc clock_groups {} {
   set block [ord::get_db_block]
   set slices [slice_names]
@@ -15,12 +15,14 @@ proc clock_groups {} {
   set spine_x1 [[[$block findInst [lindex $slices 2]] getBBox] xMin]
   set row_y0 [[[$block findInst [lindex $slices 0]] getBBox] yMin]
   set middle [expr {[[$block getDieArea] xMax] / 2}]
-  set divider u_clk_div.phase_q\$_DFF_P_
   set groups [dict create spine {} west_south {} west_north {} east_south {} east_north {}]
+  set divided {}
+  foreach pin [all_registers -clock clk_reg -clock_pins -edge_triggered] { dict set divided [get_full_name $pin] 1 }
   foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
+    if {[dict exists $divided [get_full_name $pin]]} continue
     set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
     set master [$inst getMaster]
-    if {[$master isBlock] || [$inst getName] eq $divider || [string match ICG* [$master getName]]} continue
+    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
     set term [$inst findITerm [get_property $pin lib_pin_name]]
     lassign [$term getAvgXY] found x y
     set name [get_full_name $pin]
@@ -32,6 +34,14 @@ proc clock_groups {} {
     }
   }
   return $groups
+}
+
+# Clock pins of clk_reg's registers, its own clock gates apart
+proc register_flops {} {
+  lmap pin [all_registers -clock clk_reg -clock_pins -edge_triggered] {
+    set cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
+    expr {[string match ICG* [get_property $cell name]] ? [continue] : [get_full_name $pin]}
+  }
 }
 
 # Flip-flop clock pins below a clock gate, through the buffers of its own tree
@@ -74,7 +84,7 @@ proc pin_name {term} {
 proc gate_groups {} {
   set block [ord::get_db_block]
   set gates [lmap inst [$block getInsts] {
-    expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}
+    expr {[string match ICG* [[$inst getMaster] getName]] && [$inst getName] ne $::register_clock_gate ? $inst : [continue]}
   }]
   set gated {}
   set all_gated {}
@@ -84,10 +94,7 @@ proc gate_groups {} {
     foreach pin $flops { dict set all_gated $pin 1 }
   }
   set groups [clock_groups]
-  dict set groups clk_reg [lmap pin [all_registers -clock clk_reg -clock_pins -edge_triggered] {
-    set cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
-    expr {[string match ICG* [get_property $cell name]] ? [continue] : [get_full_name $pin]}
-  }]
+  dict set groups clk_reg [register_flops]
   set result {}
   foreach gate $gates {
     set flops [dict get $gated [$gate getName]]

@@ -39,14 +39,14 @@ set cells_before [llength [[ord::get_db_block] getInsts]]
 report_taps before
 global_route -start_incremental
 balance_gates $clock_delay_cell $gate_balance_corners $gate_delay_step
-balance_taps $clock_delay_cell $divider_lead
+balance_taps $clock_delay_cell [expr {-$register_clock_offset}]
 adopt_free_cells
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $::env(BUILD_DIR)/reports/5_3_balance.drc.rpt -droute_end_iter 64 -verbose 1
 read_extracted_parasitics 5_3_balance
 report_taps "after the delay cells"
-fine_balance_taps $divider_lead
+fine_balance_taps [expr {-$register_clock_offset}]
 report_taps after
 report_eco "after the clock taps"
 

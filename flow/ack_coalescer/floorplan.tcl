@@ -232,7 +232,7 @@ foreach {edge where patterns} $pin_sides {
   set_io_pin_constraint -pin_names [get_ports $patterns] -region [stretch $edge $where]
 }
 set middle [expr {$die_w / 2}]
-foreach name $middle_pins offset {0 1} {
+foreach name $middle_pins offset {0 1 -1} {
   place_pin -pin_name $name -layer $pin_ver_layer -location [list [expr {$middle + $offset}] 0] \
     -force_to_die_boundary
 }

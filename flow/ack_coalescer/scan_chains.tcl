@@ -96,8 +96,9 @@ proc scan_flops {clock} {
     expr {[string match SDF* [[$inst getMaster] getName]] ? $inst : [continue]}
   }
 }
-set core [scan_flops clk]
+# all_registers -clock clk also returns clk_reg's registers, since clk_reg is clk behind a gate
 set reg [scan_flops clk_reg]
+set core [lmap inst [scan_flops clk] { expr {$inst in $reg ? [continue] : $inst} }]
 set flops 0
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} { incr flops }

@@ -26,7 +26,7 @@ set corridor_stations {
 set pin_sides {
     bottom spine {desc_valid desc_data[*] desc_ready}
     top spine {rec_valid rec_data[*] rec_ready}
-    left south {rst_n s_axi_aresetn s_axi_aw* s_axi_w* s_axi_b* scan_en scan_in[0] scan_in[1]
+    left south {s_axi_aresetn s_axi_aw* s_axi_w* s_axi_b* scan_en scan_in[0] scan_in[1]
         scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[16] scan_out[0]
         scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
         scan_out[16]}
@@ -35,7 +35,8 @@ set pin_sides {
         scan_in[14] scan_in[15] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12]
         scan_out[13] scan_out[14] scan_out[15]}
 }
-set middle_pins {clk clk_reg_phase}
+# rst_n sits beside clk: from the west edge its wire took about 200 um of the path into STATUS
+set middle_pins {clk clk_reg_phase rst_n}
 set pin_hor_layers {M4 M6}
 set pin_ver_layer M5
 
@@ -56,7 +57,7 @@ set m9_straps {1.6 10.8}
 set slice_m7_straps {0.544 10.8}
 set slice_m7_cluster {0.544 1.6 2}
 
-# Scan: the clk_reg divider stays out, chain 16 takes the register domain
+# Scan: the clk_reg divider's flip-flop stays out, chain 16 takes the register domain
 set scan_exclude {u_clk_div.*}
 set reg_chain 16
 
@@ -85,14 +86,17 @@ set clock_delay_cell BUFx2_ASAP7_75t_L
 set peer_delay_from 10.0
 set gate_delay_step 20.0
 
-# Threshold voltage of the clk_reg divider, its inverter and the buffer that defines clk_reg
-set clock_generator_vt SL
+# clk_reg's gate, and how far clk_reg's registers sit after the spine's, in ps at SS. Paths from
+# clk into clk_reg need that much more hold, and the port paths into clk_reg gain it; the worst
+# of them runs from rst_n into STATUS.
+set register_clock_gate u_clk_div.u_gate.u_icg
+set register_clock_offset 15
 
-# The clk_reg divider's lead on the spine's registers, in ps, inside the 44 ps that sign-off
-# allows a port register (5% of the period). It brings clk_reg that much earlier, but the
-# divider is a clk flip-flop too, and with the taps balanced to a few ps it is the earliest one:
-# at 35 ps it set the flat clk skew, and at 15 ps clk skew and clk_reg insertion both keep a margin.
-set divider_lead 15
+# clk_reg's tap runs through a chain of delay cells, which are relatively faster at FF than the
+# spine's tree. Balanced at SS alone, clk_reg came 17.6 ps before the spine at FF, and the paths
+# from clk_reg's configuration registers into clk took 105 hold buffers. Its offset is therefore
+# held on the mean of both corners.
+set register_balance_corners {slow fast}
 
 # The flow leaves scan_en free and gives its paths 6 clk cycles (5.3 ns), so that its tree
 # across the die stays bounded. The specification holds scan_en low in functional mode, and
