@@ -172,7 +172,7 @@ $$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_final.odb flow/lib/merge_gds.py $$($(1)
 
 # Final timing in each sign-off mode, with the flow's own timer setup
 $(1)_MODE_TIMING := $$(patsubst constraints/$(1)_%.sdc,$$($(1)_DIR)/reports/6_final.mode_%.rows,$$($(1)_MODE_SDCS))
-$$($(1)_DIR)/reports/6_final.mode_%.rows: $$($(1)_DIR)/6_final.odb constraints/$(1)_%.sdc flow/lib/mode_timing.tcl
+$$($(1)_DIR)/reports/6_final.mode_%.rows: $$($(1)_DIR)/6_final.odb constraints/$(1)_%.sdc flow/lib/mode_timing.tcl flow/lib/common.tcl
 	@rm -f $$@
 	@$$(call logged,$$($(1)_DIR)/logs/6_final.mode_$$*.log,env $$($(1)_ENV) MODE=$$* $$(PNR_RUN) flow/lib/mode_timing.tcl)
 

@@ -30,9 +30,9 @@ foreach net [$block getNets] {
 source [file join [setting PLATFORM_DIR] setRC.tcl]
 set spef [file join $out_dir $level.spef]
 if {$routed} {
-  extract_parasitics -ext_model_file $rules
-  write_spef $spef
-  set how "extracted with [file tail $rules]"
+  source flow/lib/common.tcl
+  write_kit_spef $spef
+  set how "extracted with [file tail $rules] in OpenROAD"
 } else {
   estimate_parasitics -placement -spef_file $spef
   set how "estimated from placement"

@@ -51,8 +51,7 @@ if {$built} {
   set_propagated_clock [all_clocks]
 }
 if {$routed} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $views/ack_slice_$corner.spef
+  write_kit_spef $views/ack_slice_$corner.spef
   read_spef $views/ack_slice_$corner.spef
 } else {
   estimate_parasitics -placement

@@ -25,8 +25,7 @@ read_db $::env(TOP_DB)
 # Extract the routed wires
 source $::env(PLATFORM_DIR)/setRC.tcl
 set spef $views/ack_coalescer_$corner.spef
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $spef
+write_kit_spef $spef
 read_spef $spef
 
 # Take the driving cell off the clock port, or the timing model counts its delay into every

@@ -357,3 +357,40 @@ proc report_macro_readers {stage} {
   close $channel
   puts [read_file $::env(BUILD_DIR)/reports/$stage.macros.rpt]
 }
+
+# Extract a routed DEF in OpenROAD with the kit's rules, the extractor that sign-off reads the
+# wires with. The technology LEF gives the cuts no resistance, so take it from setRC.tcl.
+proc extract_with_kit_rules {def spef} {
+  foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+  }
+  read_def $def
+
+  # Set the via resistances
+  set tech [ord::get_db_tech]
+  foreach line [split [read_file $::env(PLATFORM_DIR)/setRC.tcl] \n] {
+    if {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> layer kilohms]} {
+      [$tech findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
+    }
+  }
+
+  define_process_corner -ext_model_index 0 kit
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  puts "extract_with_kit_rules: wrote $spef"
+}
+
+# Write the loaded layout as DEF and extract it in a separate OpenROAD session with the kit's
+# rules. The router's own extraction gave long wires 13 to 16% less capacitance than sign-off's
+# and spread their coupling along the wire, and read a top port path 16 ps kinder in run SO8.
+proc write_kit_spef {spef} {
+  set def [file rootname $spef].extract.def
+  write_def $def
+  file delete $spef
+  exec openroad -no_splash -threads $::env(THREADS) -exit \
+    << "source flow/lib/common.tcl\nextract_with_kit_rules $def $spef" >@ stdout 2>@ stderr
+  file delete $def
+  if {![file exists $spef]} {
+    error "write_kit_spef: the extraction wrote no $spef"
+  }
+}

@@ -16,20 +16,25 @@ source $::env(PNR_HOOKS)
 # Link both corners before the constraints, as the stages do (STA-1122 on XOR and XNOR cells)
 report_worst_slack -max
 
-# Read the mode's own constraints, case analysis included
+# Extract the final wires as sign-off does
+set spef $::env(BUILD_DIR)/6_final.mode_$mode.spef
+remove_fillers
+write_kit_spef $spef
+read_spef $spef
+
+# Read the mode's own constraints, case analysis included, after the parasitics, because the
+# port budgets count from the register at the mean clock arrival on the extracted wires
 set ::clock_tree_built 1
 read_constraints $sdc
 set_propagated_clock [all_clocks]
 
-# Extract as the finishing stage does
-remove_fillers
-read_extracted_parasitics 6_final.mode_$mode
-
-# Worst setup at the slow corner and hold at both, with each worst path's ends
+# Worst setup at the slow corner and hold at both, with each worst path's ends. Sort the
+# groups' worst paths by slack, because the first group (clk) alone hid the worst path of
+# clk_reg.
 set channel [open $results w]
 foreach {check corner} {max slow min slow min fast} {
   set name [dict get {max setup min hold} $check]
-  set paths [find_timing_paths -path_delay $check -scene $corner -group_path_count 1]
+  set paths [find_timing_paths -path_delay $check -scene $corner -group_path_count 1 -sort_by_slack]
   if {![llength $paths]} {
     error "mode_timing: no $name path at $corner in mode $mode"
   }

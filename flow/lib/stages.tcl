@@ -50,13 +50,10 @@ proc load_corner_stage {name {built 1}} {
   set_routing_layers -signal $::min_route_layer-$::max_route_layer -clock $::clock_layers
 }
 
-# Extract the routed wires and hand them to the timer through a SPEF file, with the tool
-# layer's extraction options where it sets them
+# Extract the routed wires as sign-off does and hand them to the timer through a SPEF file
 proc read_extracted_parasitics {name} {
   set spef $::env(BUILD_DIR)/$name.spef
-  set options [expr {[info exists ::extract_options] ? $::extract_options : {}}]
-  extract_parasitics {*}$options -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
+  write_kit_spef $spef
   read_spef $spef
 }
 
