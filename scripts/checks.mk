@@ -23,8 +23,9 @@ check-views:
 	@for level in ack_slice ack_coalescer; do \
 	  stage=$$(if [ $$level = ack_slice ]; then echo $(SLICE_STAGE); else echo $(TOP_STAGE); fi); \
 	  macro_libs=$$(if [ $$level = ack_slice ]; then echo "$(SRAM_LIBS)"; fi); \
+	  macro_lefs=$$(if [ $$level = ack_slice ]; then echo "$(ack_slice_MACRO_LEFS)"; else echo "$(ack_coalescer_MACRO_LEFS)"; fi); \
 	  echo "checks: writing $$level netlist and parasitics from $(BUILD_ROOT)/$$level/$$stage.odb"; \
-	  $(call checked,$(CHECK_VIEWS)/logs/export_$$level.log,env $(CHECK_ENV) LEVEL=$$level MACRO_LIBS="$$macro_libs" \
+	  $(call checked,$(CHECK_VIEWS)/logs/export_$$level.log,env $(CHECK_ENV) LEVEL=$$level MACRO_LIBS="$$macro_libs" MACRO_LEFS="$$macro_lefs" \
 	    CHECK_DB=$(BUILD_ROOT)/$$level/$$stage.odb $(PNR_RUN) scripts/export_level.tcl) || exit 1; \
 	done
 
@@ -236,6 +237,25 @@ scan-hops:
 	  env HOPS_DB=$(BUILD_ROOT)/$$level/$$stage.odb $(PNR_RUN) scripts/scan_hops.tcl > $$log 2>&1 || \
 	    { echo "scan-hops: $$level failed, see $$log"; exit 1; }; \
 	  grep '^scan_hops' $$log; \
+	done
+
+# Hold buffers of each level by the clock branches of their worst hold path at FF, and flat.
+# Run on the routed stages (SLICE_STAGE=6_final TOP_STAGE=6_final), whose parasitics it reads.
+# The top reads the slice's timing views from BUILD_ROOT, so that they match its layout.
+HOLD_SDC_DIR ?= constraints
+.PHONY: hold-branches
+hold-branches:
+	@mkdir -p $(CHECKS_DIR)/hold_branches
+	@for item in ack_slice:$(SLICE_STAGE) ack_coalescer:$(TOP_STAGE); do \
+	  level=$${item%%:*}; stage=$${item#*:}; log=$(CHECKS_DIR)/hold_branches/$$level.log; \
+	  if [ $$level = ack_slice ]; then macro_libs="$(SRAM_LIBS)"; parts=; \
+	  else macro_libs=$(abspath $(BUILD_ROOT)/ack_slice/views/ack_slice_SS.lib); parts=$(CHECKS_DIR)/hold_branches/ack_slice.rows; fi; \
+	  echo "hold-branches: $$level from $(BUILD_ROOT)/$$level/$$stage.odb"; \
+	  env MACRO_LIBS="$$macro_libs" HOLD_PARTS="$$parts" HOLD_DB=$(BUILD_ROOT)/$$level/$$stage.odb \
+	    HOLD_SPEF=$(BUILD_ROOT)/$$level/$$stage.spef HOLD_SDC=$(HOLD_SDC_DIR)/$${level}_func.sdc \
+	    HOLD_RESULTS=$(CHECKS_DIR)/hold_branches/$$level.rows $(PNR_RUN) scripts/hold_branches.tcl > $$log 2>&1 || \
+	    { grep '^Error' $$log; echo "hold-branches: $$level failed, see $$log"; exit 1; }; \
+	  sed -n '/by class at FF/,/^  all /p;/^hold_branches: whole design/,/^  all /p' $$log; \
 	done
 
 # Each SRAM's clock gate, clock slew and arrival against its read-data registers
