@@ -258,10 +258,11 @@ hold-branches:
 	  sed -n '/by class at FF/,/^  all /p;/^hold_branches: whole design/,/^  all /p' $$log; \
 	done
 
-# Each SRAM's clock gate, clock slew and arrival against its read-data registers
+# Each SRAM's clock gate and clock slew, its lead on its read-data registers and on the
+# flip-flops that launch its inputs at SS and FF, and the slacks of its pins
 .PHONY: sram-clocks
 sram-clocks:
 	@mkdir -p $(CHECKS_DIR)
 	@env $(ack_slice_ENV) SRAM_STAGE=$(SLICE_STAGE) $(PNR_RUN) scripts/sram_clocks.tcl > $(CHECKS_DIR)/sram_clocks.log 2>&1 || \
-	  { echo "sram-clocks: failed, see $(CHECKS_DIR)/sram_clocks.log"; exit 1; }
+	  { grep '^Error' $(CHECKS_DIR)/sram_clocks.log; echo "sram-clocks: failed, see $(CHECKS_DIR)/sram_clocks.log"; exit 1; }
 	@sed -n '/^macro /,/^sram_clocks:/p' $(CHECKS_DIR)/sram_clocks.log | tee $(CHECKS_DIR)/sram_clocks.txt

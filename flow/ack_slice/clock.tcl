@@ -89,11 +89,12 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   {*}$cts_options
 report_cts -out_file $::env(BUILD_DIR)/reports/4_cts.tree.rpt
 
-# Hang each SRAM on the tree level with the registers that take its read data: find the leaf
-# that clocks most of them, clock the SRAM's gate from the net one buffer above that leaf's
-# input, and drive the SRAM clock pin from the gate through a copy of the leaf buffer beside the
-# pin. Gate and copy then stand for the two buffers above the registers. The leaf must come from
-# clk through buffers alone, because a gated leaf would stop the SRAM's clock.
+# Hang each SRAM ahead of the registers that take its read data. Find the leaf that clocks most
+# of them and climb the tree from that leaf's input, one buffer and then sram_lead_levels more.
+# The SRAM's gate takes its clock there and drives the SRAM clock pin through a copy of the leaf
+# buffer beside the pin, so gate and copy stand for the buffers climbed and the SRAM leads its
+# registers by about that many levels. The leaf must come from clk through buffers alone,
+# because a gated leaf would stop the SRAM's clock.
 foreach inst $srams {
   set leaves {}
   foreach reader [read_data_registers $inst] {
@@ -111,12 +112,14 @@ foreach inst $srams {
   foreach term [[$block findNet $leaf] getITerms] {
     if {[$term isOutputSignal]} { set driver [$term getInst] }
   }
-  set parent [[$driver findITerm A] getNet]
-  set above [$parent getFirstOutput]
-  if {$above eq "NULL" || ![regexp {^(BUF|HB)} [[[$above getInst] getMaster] getName]]} {
-    error "clock: no buffer drives the tree net above $leaf"
+  set tap [[$driver findITerm A] getNet]
+  for {set level 0} {$level <= $sram_lead_levels} {incr level} {
+    set above [$tap getFirstOutput]
+    if {$above eq "NULL" || ![regexp {^(BUF|HB)} [[[$above getInst] getMaster] getName]]} {
+      error "clock: no buffer drives the tree net [$tap getName] above $leaf"
+    }
+    set tap [[[$above getInst] findITerm A] getNet]
   }
-  set grandparent [[[$above getInst] findITerm A] getNet]
 
   # Put the buffer copy just outside the halo on the side of the pin, and the gate beside it
   set pin [$inst findITerm clk]
@@ -135,14 +138,14 @@ foreach inst $srams {
   }
   $gate setLocation $gate_x $y
   unset_dont_touch [get_cells [$gate getName]]
-  [$gate findITerm CLK] connect $grandparent
+  [$gate findITerm CLK] connect $tap
   set_dont_touch [get_cells [$gate getName]]
   $pin connect [[$gate findITerm GCLK] getNet]
   set name [string map {\\ "" [ _ ] _ . _} [$inst getName]]
   insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins [list [$inst getName]/clk] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name clkbuf_$name -net_name clknet_$name
-  puts "clock: [$inst getName] and its gate beside $leaf, which clocks [dict get $leaves $leaf] of its read data registers"
+  puts "clock: [$inst getName] gated from [$tap getName], above $leaf, which clocks [dict get $leaves $leaf] of its read data registers"
 }
 global_connect
 detailed_placement
@@ -152,6 +155,40 @@ read_tree_constraints
 estimate_parasitics -placement
 report_clock_tree 4_cts.built
 puts "clock: before repair, setup [worst_slack -max] ps, hold [worst_slack -min] ps"
+
+# Trim each SRAM's lead at SS by the threshold voltage of its buffer copy, so that hold repair
+# pads the SRAM inputs for about the lead that the ECO stage keeps
+proc mean_clock {pins corner} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [tcl::mathop::+ {*}[clock_arrival [get_pins $pin] $corner]] / 2}]
+  }
+  expr {$sum / [llength $pins]}
+}
+foreach inst $srams {
+  set copy [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+  set readers [lmap reader [read_data_registers $inst] { string map {\\ ""} $reader/CLK }]
+  set pin [string map {\\ ""} [$inst getName]]/clk
+  set start [[$copy getMaster] getName]
+  set best $start
+  set best_lead ""
+  set tried {}
+  foreach vt {SL L R} {
+    if {![regsub {_ASAP7_75t_(SL|L|R)$} $start "_ASAP7_75t_$vt" twin]} {
+      error "clock: the clock buffer [$copy getName] is $start, with no twin"
+    }
+    replace_cell [$copy getName] $twin
+    set lead [expr {[mean_clock $readers slow] - [mean_clock [list $pin] slow]}]
+    lappend tried [format "%s %.1f" $vt $lead]
+    if {$best_lead eq "" || abs($lead - $sram_lead) < abs($best_lead - $sram_lead)} {
+      set best $twin
+      set best_lead $lead
+    }
+  }
+  replace_cell [$copy getName] $best
+  puts [format "clock: %s leads its read-data registers by %.1f ps at SS with %s (%s)" \
+    [$inst getName] $best_lead $best [join $tried ", "]]
+}
 
 # Repair setup at SS, then hold at SS and FF
 repair_design

@@ -10,9 +10,9 @@ load_corner_stage 5_route
 read_extracted_parasitics 5_route
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 
-# Level each SRAM with its read-data registers at SS by the threshold voltage of the buffer copy
-# that drives its clock pin, which needs no new wires. The gate in front of the copy left the
-# SRAMs up to 13 ps after their registers.
+# Trim each SRAM's lead at SS toward sram_lead by the threshold voltage of the buffer copy that
+# drives its clock pin, which needs no new wires. The lead is the mean clock of the SRAM's
+# read-data registers less its own.
 proc mean_clock {pins corner} {
   set sum 0.0
   foreach pin $pins {
@@ -24,28 +24,30 @@ proc mean_clock {pins corner} {
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set copy [[[$inst findITerm clk] getNet] getFirstOutput]
-  set copy [$copy getInst]
+  set copy [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
   set readers [lmap reader [read_data_registers $inst] { string map {\\ ""} $reader/CLK }]
   set pin [string map {\\ ""} [$inst getName]]/clk
   set start [[$copy getMaster] getName]
   set best $start
-  set best_offset ""
+  set best_lead ""
+  set tried {}
   foreach vt {SL L R} {
     if {![regsub {_ASAP7_75t_(SL|L|R)$} $start "_ASAP7_75t_$vt" twin]} {
       error "eco: the clock buffer [$copy getName] is $start, with no twin"
     }
     $copy setDoNotTouch 0
     replace_cell [$copy getName] $twin
-    set offset [expr {[mean_clock [list $pin] slow] - [mean_clock $readers slow]}]
-    if {$best_offset eq "" || abs($offset) < abs($best_offset)} {
+    set lead [expr {[mean_clock $readers slow] - [mean_clock [list $pin] slow]}]
+    lappend tried [format "%s %.1f" $vt $lead]
+    if {$best_lead eq "" || abs($lead - $sram_lead) < abs($best_lead - $sram_lead)} {
       set best $twin
-      set best_offset $offset
+      set best_lead $lead
     }
   }
   replace_cell [$copy getName] $best
-  puts [format "eco: %s clocked %.1f ps after its read-data registers at SS, its buffer %s" \
-    [$inst getName] $best_offset $best]
+  set fast_lead [expr {[mean_clock $readers fast] - [mean_clock [list $pin] fast]}]
+  puts [format "eco: %s leads its read-data registers by %.1f ps at SS and %.1f ps at FF with %s (%s)" \
+    [$inst getName] $best_lead $fast_lead $best [join $tried ", "]]
 }
 
 # Pad the ends that come within the hold margin, then place and route the new buffers

@@ -49,6 +49,15 @@ set clock_layers M5-M6
 # which took a third more buffers and 25 ps more insertion delay.
 set clock_max_skew 55
 
+# SRAM clock lead. Each SRAM's gate and buffer copy stand in for the two buffers above the
+# registers that take its read data, and the gate is hung sram_lead_levels buffers higher still.
+# The copy's threshold voltage then trims the lead at SS (their mean clock less the SRAM's, in
+# ps) toward sram_lead. An RVT copy gives about 33 ps, which leaves every SRAM input over twice
+# the hold margin at FF without a hold buffer. The SLVT copy's 50 ps saved no buffer and cost
+# 18 ps of clock spread and 6 ps of address setup.
+set sram_lead_levels 2
+set sram_lead 35
+
 # Timing repair, in ps
 set setup_margin 20
 set hold_margin 10
