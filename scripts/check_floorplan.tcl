@@ -23,9 +23,9 @@ set targets {
     channels {2 10.0 12.0}
     pins {
       bottom spine {desc_valid desc_data[*] desc_ready}
-      bottom middle {clk clk_reg_phase}
+      bottom middle {clk clk_reg_phase rst_n}
       top spine {rec_valid rec_data[*] rec_ready}
-      left any {s_axi_* rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
+      left any {s_axi_* scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
         scan_in[5] scan_in[6] scan_in[7] scan_in[16] scan_out[0] scan_out[1] scan_out[2]
         scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[16]}
       right any {scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]

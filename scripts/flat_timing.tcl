@@ -181,10 +181,17 @@ if {$report eq "clocks"} {
   set table [file rootname $results].table.rpt
   set channel [open $table w]
   puts $channel "clock group class sinks min_ps max_ps"
+  # all_registers -rise_clock clk also returns clk_reg's registers, since clk_reg is clk behind
+  # a gate
+  set divided {}
+  foreach pin [all_registers -rise_clock clk_reg -edge_triggered -clock_pins] {
+    dict set divided [get_full_name $pin] 1
+  }
   foreach clock [dict keys $limits] {
     set groups {}
     set spread {}
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+      if {$clock eq "clk" && [dict exists $divided [get_full_name $pin]]} continue
       with_output_to_variable text { report_arrival -digits 3 $pin }
       set head "($clock ^) r "
       set at [string first $head $text]
@@ -264,6 +271,13 @@ if {$report eq "scan_enable"} {
     if {![string match SDF* $master] && ![string match ICG* $master]} continue
     set pin [get_pins -quiet [get_full_name $cell]/SE]
     if {![llength $pin]} { error "flat_timing: [get_full_name $cell] ($master) has no SE pin" }
+
+    # Leave out a test enable tied low, which the clk_reg divider's gate has
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] && [string match TIELO* [get_property [get_lib_cells -of_objects [get_cells -of_objects $driver]] name]]} {
+      puts "flat_timing: [get_full_name $pin] is tied low"
+      continue
+    }
     set level top
     regexp {^(u_slice[0-9]+)/} [get_full_name $cell] -> level
     dict lappend pins $level $pin

@@ -87,10 +87,13 @@ if {[llength $missing]} {
   error "scan_swap: [llength $missing] flops without a scan twin, first: [lrange $missing 0 4]"
 }
 
-# Put every clock gate's test enable on scan_en
+# Put every clock gate's test enable on scan_en, but for an excluded gate, whose test enable
+# stays tied low
 set gates 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set plain [string map {\\ ""} [$inst getName]]
+  if {[llength [lmap pattern $scan_exclude { expr {[string match $pattern $plain] ? 1 : [continue]} }]]} continue
   move_pin $inst SE $scan_en
   incr gates
 }

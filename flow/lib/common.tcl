@@ -239,7 +239,14 @@ proc check_scan {stage} {
     set master [[$inst getMaster] getName]
     if {![string match SDF* $master] && ![string match ICG* $master]} continue
     lassign [trace_source [[$inst findITerm SE] getNet]] kind source inversions
-    if {$kind ne "port" || [$source getName] ne "scan_en" || $inversions % 2} {
+    set plain [string map {\\ ""} [$inst getName]]
+    set excluded [expr {[info exists ::scan_exclude] && [llength [lmap pattern $::scan_exclude {
+      expr {[string match $pattern $plain] ? 1 : [continue]} }]]}]
+    if {$excluded} {
+      if {$kind ne "pin" || ![string match TIELO* [[[$source getInst] getMaster] getName]]} {
+        lappend faults "[$inst getName]/SE is not tied low"
+      }
+    } elseif {$kind ne "port" || [$source getName] ne "scan_en" || $inversions % 2} {
       lappend faults "[$inst getName]/SE is not driven by scan_en"
     }
     if {![string match SDF* $master]} continue
