@@ -4,10 +4,10 @@
 CLOCK_TREE_DIR := $(BUILD_ROOT)/tree_picture
 CLOCK_TREE_LEVELS := ack_slice ack_coalescer
 CLOCK_TREE_STAGE ?= 6_final
-# Each level's clock port and image width; the top's clk_reg comes from the divider flip-flop
+# Each level's clock port and image width; the top's clk_reg comes from the divider's clock gate
 ack_slice_CLOCK_TREE_ENV := CLOCK_PORT=clk
 ack_slice_CLOCK_TREE_WIDTH := 1600
-ack_coalescer_CLOCK_TREE_ENV := CLOCK_PORT=clk CLOCK_DIVIDER='u_clk_div.*' CLOCK_DIVIDED=clk_reg
+ack_coalescer_CLOCK_TREE_ENV := CLOCK_PORT=clk CLOCK_DIVIDER='u_clk_div.u_gate.*' CLOCK_DIVIDED=clk_reg
 ack_coalescer_CLOCK_TREE_WIDTH := 2400
 
 # Trace a level's clock tree from a database into CLOCK_TREE_DIR, then draw it:

@@ -276,7 +276,7 @@ def draw(tree, path, width):
     def level_text(branch, level):
         kinds = by_level[(branch, level)]
         words = [plural(kinds[kind], word) for kind, word in
-                 (("buffer", "buffer"), ("inverter", "inverter"), ("gate", "clock gate"), ("divider", "divider flip-flop"))
+                 (("buffer", "buffer"), ("inverter", "inverter"), ("gate", "clock gate"), ("divider", "divider gate"))
                  if kinds[kind]]
         return f"level {level}: {', '.join(words)}"
 
@@ -288,7 +288,7 @@ def draw(tree, path, width):
     entries.append(("header", "markers"))
     entries.append(("gate", f"clock gate (ICG*): {cells_by_kind['gate']}"))
     if cells_by_kind["divider"]:
-        entries.append(("divider", f"divider flip-flop: {cells_by_kind['divider']}"))
+        entries.append(("divider", f"divider gate: {cells_by_kind['divider']}"))
     if "sram" in block_kinds or sinks_by_kind["sram"]:
         entries.append(("sram", f"SRAM clk pin: {sinks_by_kind['sram']}"))
     if "partition" in block_kinds or sinks_by_kind["partition"]:
@@ -398,7 +398,7 @@ def draw(tree, path, width):
     insert_text(texts, f"{tree.level} clock tree, drawn from {tree.db}", die.left, top - 20 * px,
                 TITLE_SIZE * px, px, bold=True)
     kinds = [plural(cells_by_kind[kind], word) for kind, word in
-             (("buffer", "buffer"), ("inverter", "inverter"), ("gate", "clock gate"), ("divider", "divider flip-flop"))
+             (("buffer", "buffer"), ("inverter", "inverter"), ("gate", "clock gate"), ("divider", "divider gate"))
              if cells_by_kind[kind] or kind == "gate"]
     sinks = [plural(sinks_by_kind["register"], "register clock pin")]
     if "sram" in block_kinds or sinks_by_kind["sram"]:

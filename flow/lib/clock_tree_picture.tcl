@@ -52,14 +52,12 @@ proc classify {iterm} {
     if {!$clock_pin} { return data }
     return [expr {[string match $::partition_glob $name] ? "partition" : "sram"}]
   }
+  if {$clock_pin && $::divider_glob ne "" && [string match $::divider_glob [$inst getName]]} { return divider }
   if {[string match ICG* $name]} { return [expr {$clock_pin ? "gate" : "data"}] }
   if {[llength [signal_pins $inst INPUT]] == 1 && [llength [signal_pins $inst OUTPUT]] == 1} {
     return [expr {[string match INV* $name] || [string match CKINV* $name] ? "inverter" : "buffer"}]
   }
-  if {$clock_pin} {
-    if {$::divider_glob ne "" && [string match $::divider_glob [$inst getName]]} { return divider }
-    return register
-  }
+  if {$clock_pin} { return register }
   return data
 }
 
@@ -161,7 +159,7 @@ if {[llength $data_pins]} {
 if {$tree_cells == 0} { error "clock_tree: $level_name: no buffer, inverter or clock gate hangs on the clock port $port_name" }
 if {$sinks == 0} { error "clock_tree: $level_name: the tree from $port_name reaches no register, SRAM or partition clock pin" }
 if {$divider_glob ne "" && [dict get $totals divider] == 0} {
-  error "clock_tree: $level_name: no divider flip-flop matching $divider_glob hangs on the tree of $port_name"
+  error "clock_tree: $level_name: no divider matching $divider_glob hangs on the tree of $port_name"
 }
 
 # Geometry for the drawing: the die, the port, the blocks, the placed cells, then the tree
