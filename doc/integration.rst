@@ -56,7 +56,9 @@ Resets
 
 Both resets are synchronous and active low. Drive ``rst_n`` from a flip-flop
 on ``clk`` and ``s_axi_aresetn`` from the register master's reset logic on its
-clock. The minimum length of each reset is given in the Interface
+clock. The ``rst_n`` pin lies beside ``clk`` at the middle of the south edge,
+because its path into the ``STATUS`` read data has half a ``clk`` period of
+budget: place its source flip-flop near that pin. The minimum length of each reset is given in the Interface
 specification, section Resets. ``clk`` must run during both resets.
 
 .. list-table::
