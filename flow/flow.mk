@@ -123,7 +123,7 @@ $(1)_STAGE_INPUTS = $$($(1)_SDC) flow/lib/common.tcl flow/lib/stages.tcl flow/$(
   $$($(1)_PLACE_SCRIPTS) $$(PNR_HOOKS)
 
 $$($(1)_DIR)/stamps/cts: $$($(1)_DIR)/3_place.odb FORCE
-	@$$(call stamp,$$($(1)_DIR)/3_place.odb $$($(1)_STAGE_INPUTS) flow/$(1)/clock.tcl,$$(LIBS) $$(DONT_USE))
+	@$$(call stamp,$$($(1)_DIR)/3_place.odb $$($(1)_STAGE_INPUTS) flow/$(1)/clock.tcl scripts/scan_order.tcl,$$(LIBS) $$(DONT_USE))
 
 $$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/stamps/cts
 	@rm -f $$@

@@ -227,17 +227,26 @@ doc-tables: cell-classes
 	  > doc/generated/cell_classes.rst
 	@echo "doc-tables: wrote doc/generated/cell_classes.rst"
 
-# Scan hops of each level by clock branch: within one gate's branch, on the free clock, or
-# across a gate's edge
-.PHONY: scan-hops
+# Scan hops of each level by clock branch and by direction of clock arrival at FF and SS
+HOPS_SLICE_STAGE ?= 6_final
+HOPS_TOP_STAGE ?= 6_final
+.PHONY: scan-hops test-scan-hops
 scan-hops:
 	@mkdir -p $(CHECKS_DIR)
-	@for item in ack_slice:$(SLICE_STAGE) ack_coalescer:$(TOP_STAGE); do \
-	  level=$${item%%:*}; stage=$${item#*:}; log=$(CHECKS_DIR)/scan_hops_$$level.log; \
-	  env HOPS_DB=$(BUILD_ROOT)/$$level/$$stage.odb $(PNR_RUN) scripts/scan_hops.tcl > $$log 2>&1 || \
-	    { echo "scan-hops: $$level failed, see $$log"; exit 1; }; \
-	  grep '^scan_hops' $$log; \
-	done
+	@env $(ack_slice_ENV) HOPS_STAGE=$(HOPS_SLICE_STAGE) $(PNR_RUN) scripts/scan_hops.tcl \
+	  > $(CHECKS_DIR)/scan_hops_ack_slice.log 2>&1 || \
+	  { echo "scan-hops: ack_slice failed, see $(CHECKS_DIR)/scan_hops_ack_slice.log"; exit 1; }
+	@grep '^scan_hops' $(CHECKS_DIR)/scan_hops_ack_slice.log
+	@env $(ack_coalescer_ENV) HOPS_STAGE=$(HOPS_TOP_STAGE) $(PNR_RUN) scripts/scan_hops.tcl \
+	  > $(CHECKS_DIR)/scan_hops_ack_coalescer.log 2>&1 || \
+	  { echo "scan-hops: ack_coalescer failed, see $(CHECKS_DIR)/scan_hops_ack_coalescer.log"; exit 1; }
+	@grep '^scan_hops' $(CHECKS_DIR)/scan_hops_ack_coalescer.log
+
+# The hop count on a missing database, which it must fail
+test-scan-hops:
+	@mkdir -p $(CHECKS_DIR)/tests
+	@$(call expect_failure,scan_hops,$(CHECKS_DIR)/tests/scan_hops_missing.log,cannot read,\
+	  env $(ack_slice_ENV) BUILD_DIR=$(CHECKS_DIR)/tests/no_build HOPS_STAGE=6_final $(PNR_RUN) scripts/scan_hops.tcl)
 
 # Hold buffers of each level by the clock branches of their worst hold path at FF, and flat.
 # Run on the routed stages (SLICE_STAGE=6_final TOP_STAGE=6_final), whose parasitics it reads.

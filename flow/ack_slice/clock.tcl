@@ -153,6 +153,13 @@ detailed_placement
 # Time against the built tree
 read_tree_constraints
 estimate_parasitics -placement
+
+# Order each scan chain again on the built tree, so that its hops between clock branches go
+# between branches that share most of their clock path. Ordered by location, such a hop lost
+# most of its reconvergence credit and took a hold buffer whatever the direction of its skew.
+source scripts/scan_order.tcl
+order_scan_chains
+estimate_parasitics -placement
 report_clock_tree 4_cts.built
 puts "clock: before repair, setup [worst_slack -max] ps, hold [worst_slack -min] ps"
 
