@@ -30,7 +30,9 @@ set outside [at_mean_arrival clk]
 
 # Budgets come from the flat timing of the routed levels: the top-side share
 # of each group's worst path plus 50 ps for setup, and its earliest arrival or
-# hold need less 20 ps for hold, in steps of 10 ps and never above 0.
+# hold need less 20 ps for hold, in steps of 10 ps and never above 0. A hold
+# budget above 0 would hold only in this mode, since shift mode times the
+# same ports with 0.
 
 # Descriptor link
 set desc_in [get_ports {desc_valid desc_data[*]}]
@@ -51,11 +53,7 @@ set_output_delay {*}$outside -min -40 $evt_out
 # Configuration
 set cfg_in [get_ports {cfg_ack_delay[*] cfg_cnp_threshold[*] cfg_byte_threshold[*]}]
 set_input_delay {*}$outside -max 430 $cfg_in
-# The configuration stations reach these pins no earlier than 28.1 ps at FF
-# in flat timing (run SO8), and a budget of 0 padded 96 pins of each slice.
-# The budget keeps 18 ps of that, and shift mode carries the same figure,
-# because the flow repairs hold on these constraints alone.
-set_input_delay {*}$outside -min 10 $cfg_in
+set_input_delay {*}$outside -min 0 $cfg_in
 
 # Tick and reset
 set_input_delay {*}$outside -max 370 [get_ports tick]

@@ -36,14 +36,10 @@ set_input_delay {*}$outside -min -10 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 460 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min -10 [get_ports {scan_out[*]}]
 
-# Functional ports and the scan enable. The configuration pins keep the hold
-# budget of functional mode.
-set func_in [get_ports {scan_en desc_valid desc_data[*] evt_credit tick rst_n}]
-set cfg_in [get_ports {cfg_ack_delay[*] cfg_cnp_threshold[*] cfg_byte_threshold[*]}]
+# Functional ports and the scan enable
+set func_in [get_ports {scan_en desc_valid desc_data[*] evt_credit cfg_ack_delay[*] cfg_cnp_threshold[*] cfg_byte_threshold[*] tick rst_n}]
 set func_out [get_ports {desc_credit[*] desc_open evt_valid evt_data[*]}]
 set_input_delay {*}$outside -max 5000 $func_in
 set_input_delay {*}$outside -min 0 $func_in
-set_input_delay {*}$outside -max 5000 $cfg_in
-set_input_delay {*}$outside -min 10 $cfg_in
 set_output_delay {*}$outside -max 5000 $func_out
 set_output_delay {*}$outside -min 0 $func_out

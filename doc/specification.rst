@@ -673,14 +673,7 @@ The slice has port budgets of its own, against the mean clock arrival at its
 port registers. They started at 450 ps in and out for every group and were
 then set from flat timing of the routed levels: each group's maximum is the
 top-side share of its worst path plus 50 ps, and its minimum is the earliest
-arrival (or, for an output, the top's hold need) less 20 ps, in steps of
-10 ps and no more than 0. The configuration pins are the exception: the
-stations reach them no earlier than 28.1 ps at FF in flat timing (run SO8),
-so their minimum is 10 ps, which keeps 18 ps of that arrival and spares the
-96 hold buffers a slice that a minimum of 0 asked for. Shift mode and the
-sign-off configuration carry the same 10 ps on those pins, because the flow
-repairs hold once, on the functional constraints, and a minimum of 0 in
-shift mode would time those paths short of what the flow left. The Integration
+arrival (or, for an output, the top's hold need) less 20 ps. The Integration
 notes, section Slice budgets, give each group's budget with its slack alone
 and flat. Every path across the slice boundary runs from a register on one
 side to a register on the other, with only wire and buffers between them.

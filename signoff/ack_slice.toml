@@ -15,20 +15,14 @@ name = "shift"
 sdc = ["constraints/ack_slice_shift.sdc"]
 
 # Slice port budgets, against the mean clock arrival at the port registers.
-# The first entry of each mode is the loosest; the groups tighten it. The
-# configuration pins take a hold budget of 10 ps in both modes, from their
-# earliest arrival in flat timing (see the slice's constraints).
+# The first entry of each mode is the loosest; the groups tighten it.
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.01, 0.32]
+input_ns = [0.0, 0.32]
 output_ns = [0.0, 0.17]
 
 [[timing.port]]
-name = ["desc_valid", "desc_data*"]
-modes = ["func"]
-input_ns = [0.0, 0.32]
-
 [[timing.port]]
 name = ["desc_credit*", "desc_open"]
 modes = ["func"]
@@ -47,7 +41,7 @@ output_ns = [-0.04, 0.27]
 [[timing.port]]
 name = ["cfg_*"]
 modes = ["func"]
-input_ns = [0.01, 0.43]
+input_ns = [0.0, 0.43]
 
 [[timing.port]]
 name = ["tick"]
@@ -68,13 +62,8 @@ output_ns = [-0.01, 0.45]
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_pct = [0.1, 50.0]
-output_ns = [0.0, 0.46]
-
-[[timing.port]]
-name = ["scan_en", "desc_valid", "desc_data*", "evt_credit", "tick", "rst_n"]
-modes = ["shift"]
 input_pct = [0.0, 50.0]
+output_ns = [0.0, 0.46]
 
 [[timing.port]]
 name = ["scan_in*"]
