@@ -177,6 +177,7 @@ if {$report eq "timing"} {
 if {$report eq "clocks"} {
   set limits {clk 595 clk_reg 714}
   set skew_limit 100
+  set flop_skew_limit 35
   if {!$tree} { set_propagated_clock [all_clocks] }
   set table [file rootname $results].table.rpt
   set channel [open $table w]
@@ -190,6 +191,7 @@ if {$report eq "clocks"} {
   foreach clock [dict keys $limits] {
     set groups {}
     set spread {}
+    set flop_spread {}
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
       if {$clock eq "clk" && [dict exists $divided [get_full_name $pin]]} continue
       with_output_to_variable text { report_arrival -digits 3 $pin }
@@ -205,6 +207,7 @@ if {$report eq "clocks"} {
       set class [expr {[string match fakeram* $master] ? $master : "flip-flops"}]
       dict lappend groups [list $group $class] $late
       lappend spread [expr {($early + $late) / 2}]
+      if {$class eq "flip-flops"} { lappend flop_spread [expr {($early + $late) / 2}] }
     }
     if {![dict size $groups]} { error "flat_timing: no register is clocked by $clock" }
     set latest 0
@@ -218,12 +221,20 @@ if {$report eq "clocks"} {
         [llength $values] $low $high]
     }
     set skew [expr {[tcl::mathfunc::max {*}$spread] - [tcl::mathfunc::min {*}$spread]}]
+    set flop_skew [expr {[tcl::mathfunc::max {*}$flop_spread] - [tcl::mathfunc::min {*}$flop_spread]}]
     set note [expr {$tree ? "" : " (no tree)"}]
-    puts [format "flat_timing: %-8s insertion up to %.1f ps, skew %.1f ps" $clock $latest $skew]
+    puts [format "flat_timing: %-8s insertion up to %.1f ps, skew %.1f ps, %.1f ps over the flip-flops" \
+      $clock $latest $skew $flop_skew]
     if {$corner in {SS FF}} {
       row "${clock}_insertion_ps" [format "%.1f%s" $latest $note] "<= [dict get $limits $clock]" \
         [expr {$tree && $latest <= [dict get $limits $clock]}]
       row "${clock}_skew_ps" [format "%.1f%s" $skew $note] "<= $skew_limit" [expr {$tree && $skew <= $skew_limit}]
+    }
+
+    # The flip-flops alone are held to the design's skew aim at SS, since the SRAMs lead them
+    if {$corner eq "SS"} {
+      row "${clock}_flop_skew_ps" [format "%.1f%s" $flop_skew $note] "<= $flop_skew_limit" \
+        [expr {$tree && $flop_skew <= $flop_skew_limit}]
     }
   }
   close $channel
