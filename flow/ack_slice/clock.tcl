@@ -198,6 +198,10 @@ foreach inst $srams {
 }
 
 # Repair setup at SS, then hold at SS and FF
+# Repair without SLVT cells, whose leakage set the sign-off's power: repair with them doubled
+# the slice's SLVT buffers once the SRAM leads took 35 ps from the address and enable paths,
+# and left the power above release 1.2's
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
