@@ -66,6 +66,20 @@ read_sdc $sdc
 read_parasitics
 set_propagated_clock [all_clocks]
 
+# Time clk_reg's branch as clk behind its gate, as every other gate's branch is. The timer
+# derives a generated clock's activity at a gate's output from the gate's clock and enable,
+# 1.5 times the testbench's for clk_reg, and holds it over the whole branch.
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {[get_property $source is_port]} continue
+    set cell [get_lib_cells -of_objects [get_cells -of_objects $source]]
+    if {[get_property $cell is_clock_gate]} {
+      puts "clock_power: [get_full_name $clock] is taken as clk behind its gate [get_full_name [get_cells -of_objects $source]]"
+      delete_generated_clock $clock
+    }
+  }
+}
+
 # Parse an activity file of the sign-off's power check. It has one line per pin or
 # port, named with dots for hierarchy, in transitions per second and duty. The loop
 # at its end applies them in the sign-off's own session and is not read.
