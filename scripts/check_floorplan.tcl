@@ -312,6 +312,14 @@ proc clock_root {iterm} {
       set input [lindex [lmap i [$inst getITerms] { expr {[$i isInputSignal] ? $i : [continue]} }] 0]
       set net [$input getNet]
     } elseif {[string match ICG* [$master getName]]} {
+      # A gate whose test enable is tied low divides its clock, as clk_reg's does, and roots a
+      # clock of its own
+      set enable [[$inst findITerm SE] getNet]
+      foreach other [expr {$enable eq "NULL" ? {} : [$enable getITerms]}] {
+        if {[$other isOutputSignal] && [string match TIELO* [[[$other getInst] getMaster] getName]]} {
+          return [$inst getName]
+        }
+      }
       set net [[$inst findITerm CLK] getNet]
     } else {
       return [$inst getName]
