@@ -211,3 +211,54 @@ section Release 1.2.
      - Words of 32 entries: 32 gates per slice. The hops were counted on the routed levels (``make scan-hops``).
      - Slice hops across a gate edge 625 in release 1.1, 774 in 1.2; hold buffers per slice 1,608 to 1,479 (``make cell-classes``); tree cells per slice 684 to 751
      - Open: the hold buffers fell, but the tree aim of 700 cells is missed (751), see the run record
+
+Release 1.3 review
+------------------
+
+The plan of release 1.3, which moves clocks to cut the hold buffers of
+release 1.2, was reviewed against the requirements, the RTL and flow of
+release 1.2, the interface specification, the SRAM view and the records of
+run SO8, before the RTL changed. The figures below are from run SO10, the
+release run of 1.3, and from the builds in the run record, section
+Release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 16 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 17
+     - To bring ``clk_reg`` within 25 ps of ``clk`` at SS, the divider flip-flop would be clocked 141 to 191 ps early. It is itself a ``clk`` sink, the earliest already, and the flat ``clk`` skew would grow from 31.6 ps to 166 to 214 ps, over the 100 ps limit.
+     - High
+     - ``clk_reg`` comes from a clock gate on an ordinary ``clk`` branch at the middle of the spine, enabled by the inverse of the flip-flop that samples ``clk_reg_phase``, with its test enable tied low. Both modes define ``clk_reg`` at the gate's output with edges 1, 2 and 5 of ``clk``. The flip-flop is balanced with the spine's registers.
+     - The flat clock table of SO10: ``clk`` skew over the flip-flops 33.6 ps at SS, ``clk_reg``'s latest register 27.7 ps after ``clk``'s at SS and 18.4 ps before it at FF; the locked testbench's AXI cases on the RTL and both netlists; the scan shift check (chain 16 on ``clk_reg``)
+     - Passed
+   * - 18
+     - The top's worst setup path runs from ``rst_n`` into ``s_axi_rdata[0]`` through six hold buffers to a ``clk_reg`` 166.5 ps late. With the buffers gone and ``clk_reg`` x ps after ``clk``, its slack is about x - 1 ps.
+     - High
+     - ``rst_n`` enters at the middle of the south edge beside ``clk``. ``clk_reg``'s registers are balanced 15 ps after the spine's on the mean of SS and FF, from the setup of the port paths into ``clk_reg`` and the hold of the paths from ``clk``.
+     - The sign-off's top setup slack in SO10 and that path's report in the run record; the locked testbench's reset and ``STATUS`` cases
+     - Passed
+   * - 19
+     - The SRAM view's 50 ps hold holds at every corner. One tree level is worth 34 to 38 ps at SS and 18 to 22 ps at FF, so two levels leave each input 2 to 9 ps short and three take 101 to 115 ps of input setup at SS.
+     - High
+     - Each macro's gate takes its clock two buffers above the leaf of its read-data registers, and the threshold voltage of its buffer copy trims the lead toward 35 ps at SS. The flip-flops that launch the write data are clocked about as early as the read-data registers, so no buffer per input stays.
+     - ``make sram-clocks`` on SO10's slice: leads 32.3 to 34.7 ps at SS and 24.6 to 26.9 ps at FF, input hold 22.6 ps or more at FF without a buffer, address setup 75.0 ps or more at SS; no hold buffer on an SRAM input (``make hold-branches``)
+     - Passed
+   * - 20
+     - Within one gate's branch a scan hop needs about 4 ps and takes no buffer. The scan-input buffers sit on hops between branches and on the free clock, so reordering hops within a branch removes none.
+     - High
+     - The slice's clock stage orders each chain again on the built tree by each hop's predicted hold need, which counts the reconvergence credit of the clock path its two flip-flops share, within a tenth more chain wire. An order by clock arrival alone, from the later branch to the earlier, was tried first and added buffers (run record, build V7).
+     - ``make scan-hops`` and ``make hold-branches`` of SO10: hops between branches per slice 774 to 537, hold buffers on scan inputs flat 1,550 to 688 (``make cell-classes``)
+     - Passed: the hops are ordered by predicted need, not all from the later branch to the earlier
+   * - 21
+     - A 60 ps minimum on the slice's ``rst_n`` once missed shift-mode hold by 24 ps at FF, because shift mode times the same port with 0 and the flow repairs hold once.
+     - Medium
+     - A raised minimum on a slice port carries the same figure in the shift constraints and the sign-off configuration, with its reason. Release 1.3 raises none, because every port budget of release 1.2 stays.
+     - The sign-off's shift-mode hold at both levels in SO10; the slice's constraints, which keep every functional input at 0 in both modes
+     - Passed

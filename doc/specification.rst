@@ -91,7 +91,7 @@ Units of the top
    * - Tick generator
      - Counts ``TICK_PERIOD`` on ``clk`` and sends ``tick`` to the slices
    * - Clock wrapper
-     - Holds the ``clk_reg`` divider flip-flop
+     - Holds the ``clk_reg`` divider: the flip-flop on ``clk_reg_phase`` and the clock gate
    * - Reset pipeline
      - Registers ``rst_n`` and carries it to the slices through the stations
 
@@ -493,20 +493,22 @@ The top's tree runs from the clock pin along the south corridor to the four
 slice clock pins and into the spine. It delays the inner slices' clock pins
 to match the outer ones. The delay is set from each slice's insertion delay
 in its timing view, so that the flip-flops of all four slices are clocked
-together. ``clk_reg`` has its own tree from the buffer after the divider to
-the register block and chain 16.
+together. ``clk_reg`` has its own tree from the divider's clock gate to the
+register block and chain 16.
 
 The trunk has one driver for each slice clock pin and one tap for each group
 of the top's registers: the spine, the four corridor stations and the
-divider. Each group's tap carries a chain of delay cells (LVT ``BUFx2``).
-The clock stage sizes the chains at SS, where the limits are judged, on the
-global routes, and builds the trees below the taps as early as they can be,
-without delaying a tree to spare hold buffers. The divider is clocked 15 ps
-ahead of the spine's registers, which brings ``clk_reg`` that much earlier
-and stays inside the 44 ps that the sign-off allows a port register. The
-divider flip-flop, the inverter after it and ``u_clk_div.u_buf`` are SLVT,
-because their delay is part of the ``clk_reg`` insertion and of the hold that
-every path from ``clk`` into the register block must cover. After
+divider's gate, which stands at the middle beside its tap. Each tap carries
+a chain of delay cells (LVT ``BUFx2``) in front of its driver, so that the
+driver, not a delay cell, drives the tree below. The clock stage sizes the
+chains at SS, where the limits are judged, on the global routes, and builds
+the trees below the taps as early as they can be, without delaying a tree
+to spare hold buffers. ``clk_reg``'s registers are balanced 15 ps after the
+spine's on the mean of SS and FF, because the divider's tap is a chain of
+delay cells that is relatively faster at FF than the spine's tree. The
+offset gives the port paths into ``clk_reg`` that much more setup, such as
+the path from ``rst_n`` into the ``STATUS`` read data, and costs the paths
+from ``clk`` into the register block that much hold. After
 detailed routing the taps stand up to 56 ps apart (run SO6), so the top's ECO stage
 measures them again on the extracted wires: first it adds or removes whole
 delay cells (17 to 22 ps each), routes the change and extracts again; then it
@@ -527,12 +529,24 @@ ps, which took a third more buffers and about 25 ps more insertion delay.
 
 In a slice, the tree builder would put the SRAM clock pins on a separate
 macro tree. The slice flow disconnects them before the tree is built and
-hangs them on the register tree afterwards through their gates, level with
-the bank flip-flops within 20 ps. The read path of a bank needs no useful skew, and an SRAM
-clocked late would add to the macro's hold requirement of 50 ps at every
-macro input. Hold repair pads the macro inputs instead. The clock buffers
+hangs them on the register tree afterwards through their gates, each
+ahead of the registers that take its read data. A macro's gate takes its
+clock two buffers above the leaf of those registers, and the threshold
+voltage of the buffer copy that drives the macro's clock pin trims the lead
+toward 35 ps at SS (about 25 ps at FF). The macro view asks 50 ps of hold at
+every input and corner, and the lead covers it, so the macro inputs need no
+hold buffer. The read data gain the lead, and the address, write data and
+enables lose it, with 75 ps or more of setup left at SS. The clock buffers
 are LVT and the clock nets run on M5 and M6, because an RVT tree does not
 meet the insertion delay below.
+
+The slice's scan chains are stitched by location in global placement and
+ordered again once the tree is built: each chain keeps its flip-flops and
+ends, and its hops are chosen by their predicted hold need at FF, which
+counts the clock path that the two flip-flops share, with no more than a
+tenth more chain wire. A hop between two clock branches that part high in
+the tree loses most of the reconvergence credit and needs about 12 ps of
+hold, against 4 ps within one gate's branch.
 
 .. list-table::
    :header-rows: 1
@@ -549,8 +563,8 @@ meet the insertion delay below.
      - 714 ps
    * - Skew in each clock domain, measured flat
      - 100 ps
-   * - SRAM clock pin against the bank flip-flops
-     - 20 ps
+   * - SRAM clock pin against its chosen lead, at SS
+     - 10 ps
    * - Hold buffers
      - under 10% of cell area
 
@@ -604,7 +618,7 @@ enable, so that shift clocks every register and macro.
 
 A slice has 163 gates and the top 16. Each bank's read-data register stays
 on the free clock beside its macro with its load enable, because it is the
-register that the SRAM's clock is levelled against. The configuration
+register that the SRAM's clock lead is set against. The configuration
 stations stay on the free clock, because their bit 0 is ``tick`` and a
 threshold or ACK delay must reach the slices within 8 cycles of its write.
 Valid bits, counters and every register that must see reset in one cycle
@@ -615,10 +629,11 @@ An SRAM's gate cannot drive the macro's 25 fF clock pin. The slice flow
 takes each SRAM's clock pin and its gate off the tree before the tree is
 built, then places the gate beside the macro ahead of a copy of the leaf
 buffer that clocks most of the macro's read-data registers, and clocks the
-gate from the tree net one buffer above that leaf. Gate and copy then stand
-for the two buffers above the registers. The slice's ECO stage gives each
-copy the threshold-voltage twin that levels the macro with its read-data
-registers at SS.
+gate from the tree net three buffers above that leaf. Gate and copy stand
+for two of those buffers, so the macro leads its registers by about two
+levels. The clock stage, and the slice's ECO stage again on the extracted
+wires, give each copy the threshold-voltage twin that brings the lead
+nearest 35 ps at SS (section Clock tree).
 
 At the top, the tree builder does not balance a branch behind a gate. The
 clock stage raises each gate up its tap's tree, one buffer at a time, until
@@ -770,8 +785,9 @@ path through a macro, is an estimate.
 Scan
 ----
 
-Every flip-flop except the ``clk_reg`` divider is scanned, and every reset is
-synchronous. A slice has eight chains. The top has 17:
+Every flip-flop except the ``clk_reg`` divider's is scanned, every clock
+gate but the divider's takes ``scan_en`` on its test enable, and every reset
+is synchronous. A slice has eight chains. The top has 17:
 
 .. list-table::
    :header-rows: 1
@@ -899,7 +915,7 @@ Corners and modes
 
 The clock uncertainty is 25 ps for setup and 10 ps for hold, and the on-chip
 variation derate is 5%, early and late, on cells and nets. The modes are
-``func`` and ``shift``. The flip-flops are RVT, except the ``clk_reg``
-divider, which belongs to the ``clk_reg`` tree and is SLVT (section Clock
-tree). LVT and SLVT cells serve timing repair, with SLVT at most 35% of the
-cells.
+``func`` and ``shift``. The flip-flops are RVT. LVT and SLVT cells serve
+timing repair at the top, with SLVT at most 35% of the cells. The slice's
+repair uses RVT and LVT cells alone, because SLVT repair buffers set its
+power.

@@ -374,6 +374,10 @@ at a release (``--release``), where 94 stays a survivor of the locked bench
 alone. Mutant 92 stays a survivor for the reason given above. The top has
 no survivor.
 
+Release 1.3 changed only the top's clock wrapper, and the check drew the
+top's mutants again from the new RTL: none survives (run SO10). The slice's
+RTL is unchanged, and its survivors are 92 and 94 as above.
+
 A probe bound into the bank pipelines, which is not kept in the repository,
 counted the cases in simulation. ``quiet_timer`` put a descriptor in stage 1
 behind a timer operation that wrote nothing once in each of the 16 banks, and
