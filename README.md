@@ -7,13 +7,13 @@ notification records to the transmit scheduler, coalescing ACKs on a timer
 wheel. It is built in ASAP7 at 1.125 GHz as a top level, `ack_coalescer`,
 around four copies of one hardened partition, `ack_slice`. Each slice holds
 1,024 flows in four 256x64 SRAM banks and runs a 256-slot timer wheel in one
-256x32 SRAM, so the block holds 20 macros. As placed it has 110,824 cells of
-synthesized logic and 131,600 cells in all, taps and fill left out (run SO8).
+256x32 SRAM, so the block holds 20 macros. As placed it has 111,214 cells of
+synthesized logic and 130,070 cells in all, taps and fill left out (run SO10).
 
 ![Routed top level: four slices, the spine in the middle, corridors above and below](doc/images/ack_coalescer.png)
 
 The routed top, 602 x 121.2 um, drawn by `make readme-picture`
-from the layout of run SO8. The clock trees of both levels over their
+from the layout of run SO10. The clock trees of both levels over their
 layouts are in [doc/images](doc/images) (`ack_slice_clock_tree.png`,
 `ack_coalescer_clock_tree.png`), drawn by `make clock-tree-pictures` from the
 same run.
@@ -184,35 +184,108 @@ flip-flops up to 104 ps late). The best figure is 751, limited by the drive
 of the gates; it stays in the pending list as `tree_cells`. Releases 1.0 (7dfbad1), 1.0.1 (4e3f539) and
 1.1 (4f5ab86) build from their own commits.
 
+## Release 1.3
+
+Release 1.3 is commit 2d69d95. One `make signoff` and one `make handoff`
+from a clean clone of that commit (run SO10, four threads, 61 min for
+the sign-off) gave `SIGNOFF PASS` on both levels, and `make checks`,
+`make correlation` and `make clock-power` passed. The hand-off manifest names
+commit 2d69d95 with a clean tree. This release moves clocks rather than
+margins to cut the hold buffers of release 1.2, whose record showed that
+most of them padded offsets that the clock schedule chose. The RTL change
+is the register clock's divider; the margins, uncertainties, derates and
+port budgets of release 1.2 stay.
+
+- `clk_reg` is `clk` behind a clock gate at the middle of the spine, enabled
+  by the inverse of the flip-flop that samples `clk_reg_phase`, with its
+  test enable tied low. Its rising edges stay where they were, and it is
+  high for half a `clk` period. Its registers are balanced 15 ps after the
+  spine's on the mean of SS and FF.
+- `rst_n` enters beside `clk` at the middle of the south edge.
+- Each SRAM's gate takes its clock two tree buffers above its read-data
+  registers' leaf, and the threshold voltage of its buffer copy trims the
+  lead toward 35 ps at SS. No SRAM input needs a hold buffer.
+- The slice's scan chains are ordered again on the built tree by each hop's
+  predicted hold need, which counts the clock path its two flip-flops
+  share. An order by arrival alone, from the later branch to the earlier,
+  added buffers and was dropped.
+- The slice repairs timing without SLVT cells, which kept its sign-off
+  power at release 1.2's.
+- Every stage that times routed wires extracts them with the kit's rules in
+  OpenROAD, as the sign-off does. The router's own extraction had read the
+  path from `rst_n` 16 ps kinder than the sign-off.
+
+| Figure, flat at SS unless said | Release 1.2 (run SO8) | Release 1.3 (run SO10) | Aim of 1.3 |
+|---|---|---|---|
+| Hold buffers, flat (`make check-targets`) | 6,355 | 2,380 | at most 4,200: met |
+| Hold buffers on SRAM inputs, flat (`make cell-classes`) | 2,260 | 0 | at most 1,400: met |
+| `clk_reg` after `clk`, latest register, SS (FF) | +166.5 (+70.7) ps | +27.7 (-18.4) ps | 0 to +40 ps at SS: met |
+| Sign-off setup slack, slice, top, flat | +50.8, +15.4, +30.5 ps | +39.8, +84.3, +39.8 ps | at least +25 ps each: met |
+| Sign-off hold slack, slice, top, flat (flat at SS and FF) | +14.6, +9.9, +10.3 ps | +14.8, +10.0, +31.7 and +10.0 ps | at least 0: met |
+| `make correlation` | fails (top setup, flow 15.1 ps kinder) | passes, the flow at most 0.9 ps kinder | passes: met |
+| `clk` insertion; flip-flop skew | 374.7; 31.6 ps | 378.0; 33.6 ps | at most 400; at most 35 ps: met |
+| SRAM clock pins | level with their read-data registers | 32.3 to 34.7 ps ahead at SS (lead 35 ps), 53.3 ps domain skew with them | within 10 ps of the lead, at most 100 ps: met |
+| Tree buffers and inverters per slice, gates apart | 751 | 751 | at most 751: met (700 stays pending) |
+| Clock network power at TT, slice and top | 4.86 and 6.81 mW | 4.86 and 6.75 mW | at most 5.10 and 7.15 mW: met |
+| Sign-off power (`power_mw`), slice and top | 29.518 and 126.19 mW | 29.512 and 126.15 mW | no higher than 1.2: met |
+
+Hold buffers by the class of the path they pad (`make hold-branches`, flat,
+the class from the clock branches of each buffer's worst hold path at FF):
+
+| Class | Release 1.1 (run SO5, layouts of SO6) | Release 1.2 (run SO8) | Release 1.3 (run SO10) |
+|---|---|---|---|
+| SRAM inputs | 2,304 | 2,972 | 0 |
+| Scan hops between clock branches | 1,452 | 1,328 | 525 |
+| Scan hops on the free clock | 1,333 | 92 | 27 |
+| Scan hops within one gate's branch | 24 | 12 | 8 |
+| `clk` into `clk_reg` | 89 | 154 | 0 |
+| Data between a gate's branch and another branch | 0 | 216 | 383 |
+| Slice ports | 1,265 | 1,314 | 1,224 |
+| Top ports | 178 | 150 | 165 |
+| Data within one branch | 76 | 1 | 0 |
+| Inside the scan-enable tree | 42 | 116 | 48 |
+| All | 6,763 | 6,355 | 2,380 |
+
+Every aim of the release is met. The table of item classes shows what is
+left. Most of the remaining buffers pad the slice's ports, whose hold
+budgets of 0 at the mean clock arrival stay as release 1.2 set them, and
+the data between two of a bank's stage gates, which hang from different
+first-level buffers and lose the reconvergence credit of a shared clock
+path. The hops between clock branches are ordered by predicted hold need,
+so they no longer all run from the later branch to the earlier one, as the
+plan had them. The builds behind each change and the causes are in
+[runs/runs.rst](runs/runs.rst), section Release 1.3. Releases 1.0 (7dfbad1),
+1.0.1 (4e3f539), 1.1 (4f5ab86) and 1.2 (9c564f4) build from their own
+commits.
+
 ## Status
 
-The design is signed off: both levels pass the whole sign-off in run SO8,
+The design is signed off: both levels pass the whole sign-off in run SO10,
 and CI proves both placed netlists equal to the RTL. These items stay open:
 
-- `make correlation` fails in run SO8. The sign-off's worst top setup path
-  runs from the `rst_n` port, 100 um from its first buffer at the west edge,
-  into `u_axi_regs.s_axi_rdata[0]` (`clk_reg`), and ends in six hold buffers
-  that pad the paths from `clk` into that register. The sign-off reads it
-  17.5 ps harsher than the flow (the data 13.1 ps later, most of it on the
-  port's wire, and `clk_reg` 4.4 ps earlier),
-  so the flow reads the top's setup +30.5 ps and the sign-off +15.4 ps, more
-  than the check's 5 ps. A trial build that repaired hold to 0 ps before the
-  ECO stage read +70.9 ps at sign-off and +83.7 ps in the flow, 12.8 ps
-  apart; it was not released. The cause of the port wire's difference was
-  not found (pending row `correlation`).
-- Release 1.2 misses its aim of at most 700 tree buffers per slice (751);
-  the release note gives the cause (pending row `tree_cells`).
-- The top's synthesized netlist has 12,979 cells against 11,800 in the
-  builds before the slice's SRAM buffers changed threshold voltage; the
-  top's RTL is the same, and synthesis maps it for the slice views'
-  timing. The cause of the difference was not studied further.
-- The top's tap balance swaps twins for whole delay cells; as in release
-  1.1, no group's first swap read nearer the slices, for a reason not found.
-- The `clk` skew at FF is 44.6 ps (39.4 in 1.1), inside the 100 ps limit;
-  the taps and gates are balanced at SS, where the aims are judged.
+- The slice's tree has 751 buffers, against the aim of 700 that release
+  1.2 set and missed; the Release 1.2 note gives the cause (pending row
+  `tree_cells`).
+- The remaining hold buffers (2,380 flat) pad mostly the slice's ports
+  (1,224), whose hold budgets of 0 stay as release 1.2 set them, and the
+  data between two stage gates of a bank (368), which hang from different
+  first-level buffers. Hanging each bank's stage gates from one buffer would
+  give those paths their reconvergence credit; it was not tried.
+- The top's scan chains keep their order by location. The order by
+  predicted hold need, learnt on the slice, gained nothing at the top.
+- The timer derives the activity at the output of `clk_reg`'s gate from its
+  clock and enable, 1.5 times the testbench's, so `make clock-power` takes
+  `clk_reg`'s branch as `clk` behind its gate, as every other gated branch.
+- The SRAM clock pins see 52 to 54 ps of slew at SS (37 to 39 ps in release
+  1.2), since each macro's buffer copy is now RVT. No limit covers them.
+- The scan order's model of hop delay and hold was fitted on run SO8's
+  slice and is fixed in `scripts/scan_order.tcl`; it needs fitting again if
+  the cells, tree or margins change.
+- The top's synthesized netlist has 13,491 cells (12,979 in SO8), with the
+  new slice views; the cause of the difference was not studied.
 - The locked limits plan 52,000 and 28,000 cells, twice the requirements'
-  26,000 and 14,000. The size check counts 24,551 and 12,979 cells in run
-  SO8 and passes against either figure (pending row `limits_cells`).
+  26,000 and 14,000. The size check counts 24,551 and 13,491 cells in run
+  SO10 and passes against either figure (pending row `limits_cells`).
 - Slice mutant 92 survives; the Test plan gives the argument that no input
   can show it at a port. Slice mutant 94 (a lost reset of a bank's address
   stage) is caught only by the extra testbench `tb/ack_gating_tb.sv`, with a
@@ -227,45 +300,40 @@ and CI proves both placed netlists equal to the RTL. These items stay open:
   functional period into the slices' gates, an exception of the flow only;
   the sign-off holds `scan_en` by case analysis. The project's own check
   (`make check-scan-enable`) times it on the routed levels and passes in run
-  SO8 (setup +3,307.9 ps at the top and +3,802.9 ps or more in the slices at
-  SS against the shift period, hold +121.6 ps or more at FF), and the
-  argument rests on the integration rule that `scan_en` changes only at the
-  shift period.
-- The flow's extraction reads wire capacitance differently from the
-  sign-off's. In run SO8 the flow reads the slice's setup 5.8 ps harsher
-  than the sign-off, and hold agrees within 0.4 ps at both levels.
+  SO10, and the argument rests on the integration rule that `scan_en`
+  changes only at the shift period.
 - The SRAM macros have a typical-only timing view and no power model, so
   timing on paths through them, power and IR drop are estimates.
 
 ## Targets and results
 
-Every figure is from run SO8 at commit 9c564f4: the whole sign-off of each
+Every figure is from run SO10 at commit 2d69d95: the whole sign-off of each
 level, and `make checks` on the routed layouts.
 
-| Target | Limit | Measured (SO8) |
+| Target | Limit | Measured (SO10) |
 |---|---|---|
-| Core clock 1.125 GHz, setup at SS | 888.9 ps, slack >= 0 | slice +50.8 ps, top +15.4 ps, flat +30.5 ps (estimates where a path touches an SRAM) |
-| Hold at SS and FF | slack >= 0 | slice +14.6 ps, top +9.9 ps, flat +10.3 ps |
-| Register clock, divided, synchronous | 562.5 MHz | `clk_reg` from the divider, timed with `clk`, no exception |
+| Core clock 1.125 GHz, setup at SS | 888.9 ps, slack >= 0 | slice +39.8 ps, top +84.3 ps, flat +39.8 ps (estimates where a path touches an SRAM) |
+| Hold at SS and FF | slack >= 0 | slice +14.8 ps, top +10.0 ps, flat +10.0 ps |
+| Register clock, divided, synchronous | 562.5 MHz | `clk_reg` from the divider's clock gate, timed with `clk`, no exception |
 | Modes | func, shift at 100 MHz | both timed at SS, TT and FF |
 | Uncertainty | 25 ps setup, 10 ps hold | as set, sdc check passes |
-| Port budgets | descriptor 360, record 400, AXI 800 ps | sdc and clocks checks pass, port skew 12.3 ps (slice) and 19.2 ps (top) on `clk` |
+| Port budgets | descriptor 360, record 400, AXI 800 ps | sdc and clocks checks pass, port skew 9.3 ps (slice) and 6.9 ps (top) on `clk` |
 | Slice utilization at RTL freeze | 54% | 53.0% of the rows as placed |
 | Plain channels | <= 12 um | 10.0 um |
 | Layers | slices M1-M6, top M7, M8/M9 power | routing check passes at both levels |
-| SLVT share | <= 35% | 1.8% flat |
-| Static IR drop (estimate) | 3% (slice 1%, top 2%) | slice 0.31%, top 0.70% |
-| Insertion delay on `clk` | <= 595 ps | 374.7 ps SS, 230.1 ps FF |
-| Insertion delay on `clk_reg` | <= 714 ps | 541.2 ps SS, 300.8 ps FF |
-| Skew per domain, flat | <= 100 ps | 31.6 ps SS and 44.6 ps FF on `clk`, 20.6 ps SS on `clk_reg` |
-| Hold buffers | < 10% of cell area | 1.46% of cell area flat (6,355 cells) |
-| Cells as placed | about 118,000 | 110,824 of synthesized logic, 131,600 in all |
+| SLVT share | <= 35% | 1.0% flat |
+| Static IR drop (estimate) | 3% (slice 1%, top 2%) | slice 0.31%, top 0.58% |
+| Insertion delay on `clk` | <= 595 ps | 378.0 ps SS, 237.2 ps FF |
+| Insertion delay on `clk_reg` | <= 714 ps | 405.7 ps SS, 218.8 ps FF |
+| Skew per domain, flat | <= 100 ps | 53.3 ps SS and 41.4 ps FF on `clk` with the SRAM leads (33.6 ps SS over the flip-flops), 5.3 ps SS on `clk_reg` |
+| Hold buffers | < 10% of cell area | 0.54% of cell area flat (2,380 cells) |
+| Cells as placed | about 118,000 | 111,214 of synthesized logic, 130,070 in all |
 | Throughput, flows spread | 1 per cycle (limit 999 per 1,000) | 1000.0 |
 | Throughput, one bank | 1 per 2 cycles (limit 499 per 1,000) | 499.7 |
 | Latency without contention | <= 15 cycles | 14 (outer slices), 12 (inner) |
 | DRC, LVS | clean | pass at both levels |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | top 99.6% and 99.2%, 100% and 100%; slice 99.4% and 98.5%, 100% and 95% |
-| Clock network power at TT | release 1.2 aims | slice 4.86 mW, top 6.81 mW, flat 26.25 mW |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | top 99.6% and 99.2%, 100% and 100%; slice 99.4% and 98.5%, 100% and 90% |
+| Clock network power at TT | release 1.3 aims | slice 4.86 mW, top 6.75 mW, flat 26.17 mW |
 
 ## Building
 
@@ -286,7 +354,7 @@ built under `build/`.
 | `make readme-picture` | Redraws the picture above from the routed top |
 | `make clock-tree-pictures`, `make test-clock-tree-pictures` | Redraws the clock tree of each routed level over its layout into `doc/images/LEVEL_clock_tree.png`; and the tracing on a level without its clock port |
 | `make cell-classes`, `make doc-tables` | Placed cells by class, and the generated tables of the documents |
-| `make sram-clocks`, `make scan-hops` | Each SRAM's clock gate, slew and arrival against its read-data registers; scan hops of each level by clock branch |
+| `make sram-clocks`, `make scan-hops`, `make hold-branches` | Each SRAM's clock gate and slew, its lead at SS and FF and the slacks of its pins; scan hops of each level by clock branch and direction; hold buffers by the clock branches of the path they pad |
 | `make duty`, `make test-duty` | The load duty of each clock-gating candidate in the workload run; and its refusal of a wrong run |
 | `make tb-checker`, `make test-tb-checker` | The testbench with the slice state checker bound, and each assertion on a planted fault |
 | `make model` | The Murphi models of the flow protocol and the bank pipeline |
