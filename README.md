@@ -232,7 +232,7 @@ port budgets of release 1.2 stay.
 Hold buffers by the class of the path they pad (`make hold-branches`, flat,
 the class from the clock branches of each buffer's worst hold path at FF):
 
-| Class | Release 1.1 (run SO5, layouts of SO6) | Release 1.2 (run SO8) | Release 1.3 (run SO10) |
+| Class | Release 1.1 (layouts of run SO5, which SO6 repeated) | Release 1.2 (run SO8) | Release 1.3 (run SO10) |
 |---|---|---|---|
 | SRAM inputs | 2,304 | 2,972 | 0 |
 | Scan hops between clock branches | 1,452 | 1,328 | 525 |
@@ -246,7 +246,7 @@ the class from the clock branches of each buffer's worst hold path at FF):
 | Inside the scan-enable tree | 42 | 116 | 48 |
 | All | 6,763 | 6,355 | 2,380 |
 
-Every aim of the release is met. The table of item classes shows what is
+Every aim of the release is met. The table of classes shows what is
 left. Most of the remaining buffers pad the slice's ports, whose hold
 budgets of 0 at the mean clock arrival stay as release 1.2 set them, and
 the data between two of a bank's stage gates, which hang from different
@@ -254,9 +254,11 @@ first-level buffers and lose the reconvergence credit of a shared clock
 path. The hops between clock branches are ordered by predicted hold need,
 so they no longer all run from the later branch to the earlier one, as the
 plan had them. The builds behind each change and the causes are in
-[runs/runs.rst](runs/runs.rst), section Release 1.3. Releases 1.0 (7dfbad1),
-1.0.1 (4e3f539), 1.1 (4f5ab86) and 1.2 (9c564f4) build from their own
-commits.
+[runs/runs.rst](runs/runs.rst), section Release 1.3. The commits after the
+release hold the floorplan check's rule for a clock gate that roots a clock
+of its own (be90252), which CI runs and the release run does not, and the
+records of the run. Releases 1.0 (7dfbad1), 1.0.1 (4e3f539), 1.1 (4f5ab86)
+and 1.2 (9c564f4) build from their own commits.
 
 ## Status
 
