@@ -294,7 +294,7 @@ proc output_of {inst} {
   }
   return NULL
 }
-proc is_buffer {master} { regexp {^(BUF|INV|HB)} [$master getName] }
+proc is_buffer {master} { regexp {^(BUF|INV|HB|CKINV)} [$master getName] }
 
 # The clock that reaches a pin: the port or register output at the root of its net
 proc clock_root {iterm} {

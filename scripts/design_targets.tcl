@@ -54,7 +54,7 @@ foreach cell [get_cells -hierarchical *] {
   if {[string match *_ASAP7_75t_SL $master]} { dict incr counts "$level slvt" }
   set leaf [lindex [split $name /] end]
   if {[regexp "^${hold_prefix}\[0-9\]+\$" $leaf]} {
-    if {![regexp {^(BUF|HB|DLY|INV)} $master]} {
+    if {![regexp {^(BUF|HB|DLY|INV|CKINV)} $master]} {
       puts "design_targets: $name carries the hold prefix but is a $master"
     }
     dict incr counts "$level hold"

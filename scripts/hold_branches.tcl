@@ -51,7 +51,7 @@ while {[llength $nets]} {
   foreach term [$net getITerms] {
     if {![$term isInputSignal]} continue
     set inst [$term getInst]
-    if {[[$inst getMaster] isBlock] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+    if {[[$inst getMaster] isBlock] || ![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} continue
     if {[dict exists $scan_tree [$inst getName]]} continue
     dict set scan_tree [$inst getName] 1
     foreach out [$inst getITerms] {
@@ -72,7 +72,7 @@ proc branch_of {term} {
     set source [$driver getInst]
     set master [[$source getMaster] getName]
     if {[string match ICG* $master]} { return [plain [$source getName]] }
-    if {![regexp {^(BUF|HB|INV)} $master]} { return [plain [$source getName]] }
+    if {![regexp {^(BUF|HB|INV|CKINV)} $master]} { return [plain [$source getName]] }
     set net [[$source findITerm A] getNet]
   }
   return free

@@ -9,7 +9,7 @@ proc scan_branch {inst} {
     set source [$driver getInst]
     set master [[$source getMaster] getName]
     if {[string match ICG* $master]} { return [$source getName] }
-    if {![regexp {^(BUF|HB|INV)} $master]} { return free }
+    if {![regexp {^(BUF|HB|INV|CKINV)} $master]} { return free }
     set net [[$source findITerm A] getNet]
   }
   return free
@@ -42,8 +42,8 @@ proc scan_source {sink} {
     if {$driver eq "NULL"} break
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {![regexp {^(BUF|INV|HB)} $master]} { return [list pin $driver $load $inversions] }
-    if {[string match INV* $master]} { incr inversions }
+    if {![regexp {^(BUF|INV|HB|CKINV)} $master]} { return [list pin $driver $load $inversions] }
+    if {[regexp {^(CK)?INV} $master]} { incr inversions }
     set load [$inst findITerm A]
     set net [$load getNet]
   }
@@ -174,7 +174,7 @@ proc scan_clock_path {inst} {
     if {$driver eq "NULL"} break
     set source [$driver getInst]
     set master [[$source getMaster] getName]
-    if {![regexp {^(BUF|HB|INV|ICG)} $master]} break
+    if {![regexp {^(BUF|HB|INV|CKINV|ICG)} $master]} break
     set path [linsert $path 0 "[string map {\\ ""} [$source getName]]/[[$driver getMTerm] getName]"]
     set net [[$source findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]] getNet]
   }
@@ -456,7 +456,7 @@ proc scan_prune {net} {
     if {[$term isOutputSignal]} { set driver [$term getInst] }
   }
   odb::dbNet_destroy $net
-  if {$driver eq "" || ![regexp {^(BUF|TIE|INV|HB)} [[$driver getMaster] getName]]} return
+  if {$driver eq "" || ![regexp {^(BUF|TIE|INV|HB|CKINV)} [[$driver getMaster] getName]]} return
   set inputs {}
   foreach term [$driver getITerms] {
     if {[$term isInputSignal] && [$term getNet] ne "NULL"} { lappend inputs [$term getNet] }

@@ -36,7 +36,7 @@ proc prune {net} {
     if {[$term isOutputSignal]} { set driver [$term getInst] }
   }
   odb::dbNet_destroy $net
-  if {$driver eq "" || ![regexp {^(BUF|TIE|INV)} [[$driver getMaster] getName]]} return
+  if {$driver eq "" || ![regexp {^(BUF|TIE|INV|CKINV)} [[$driver getMaster] getName]]} return
   set inputs {}
   foreach term [$driver getITerms] {
     if {[$term isInputSignal] && [$term getNet] ne "NULL"} { lappend inputs [$term getNet] }

@@ -217,10 +217,10 @@ proc trace_source {net} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {![regexp {^(BUF|INV|HB)} $master]} {
+    if {![regexp {^(BUF|INV|HB|CKINV)} $master]} {
       return [list pin $driver $inversions]
     }
-    if {[string match INV* $master]} { incr inversions }
+    if {[regexp {^(CK)?INV} $master]} { incr inversions }
     set net ""
     foreach term [$inst getITerms] {
       if {[$term isInputSignal]} { set net [$term getNet] }
@@ -343,7 +343,7 @@ proc report_macro_readers {stage} {
             lappend distances [ord::dbu_to_microns [expr {abs($rx - $x) + abs($ry - $y)}]]
             continue
           }
-          set step [expr {[regexp {^(BUF|INV|HB)} [$master getName]] ? 0 : 1}]
+          set step [expr {[regexp {^(BUF|INV|HB|CKINV)} [$master getName]] ? 0 : 1}]
           if {$depth + $step > 1} continue
           foreach out [$reader getITerms] {
             if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {

@@ -189,7 +189,7 @@ proc read_data_registers {inst} {
           if {[[$load getMTerm] getName] eq "D"} { dict set found [$reader getName] 1 }
           continue
         }
-        set step [expr {[regexp {^(BUF|INV|HB)} [$master getName]] ? 0 : 1}]
+        set step [expr {[regexp {^(BUF|INV|HB|CKINV)} [$master getName]] ? 0 : 1}]
         if {$depth + $step > 1} continue
         foreach out [$reader getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {

@@ -7,7 +7,7 @@ import sys
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|\S")
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "L", "H", "rd_out"}
-PASS_CELLS = re.compile(r"^(BUF|INV|HB)")
+PASS_CELLS = re.compile(r"^(BUF|INV|HB|CKINV)")
 MAX_PASS_DEPTH = 16
 
 
@@ -140,7 +140,7 @@ class Netlist:
                 following = self.outputs.get((name, "Y"))
                 if following is None:
                     continue
-                inverting = 1 if cell.startswith("INV") else 0
+                inverting = 1 if cell.startswith(("INV", "CKINV")) else 0
                 for kind, item, inversions in self.stages(following, depth + 1):
                     found.append((kind, item, inversions + inverting))
         return found
