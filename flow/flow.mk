@@ -80,7 +80,7 @@ $$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/stamps/floorplan
 # Global placement, scan chains and design repair
 $$($(1)_DIR)/stamps/gplace: $$($(1)_DIR)/2_floorplan.odb FORCE
 	@$$(call stamp,$$($(1)_DIR)/2_floorplan.odb $$($(1)_SDC) flow/lib/common.tcl flow/$(1)/setup.tcl \
-	  flow/$(1)/place.tcl scripts/scan_stitch.tcl $$($(1)_PLACE_SCRIPTS),$$(DONT_USE))
+	  flow/$(1)/place.tcl flow/lib/spares.tcl scripts/scan_stitch.tcl $$($(1)_PLACE_SCRIPTS),$$(DONT_USE))
 
 $$($(1)_DIR)/3_1_gplace.odb: $$($(1)_DIR)/stamps/gplace
 	@rm -f $$@
@@ -89,7 +89,7 @@ $$($(1)_DIR)/3_1_gplace.odb: $$($(1)_DIR)/stamps/gplace
 # Detailed placement
 $$($(1)_DIR)/stamps/dplace: $$($(1)_DIR)/3_1_gplace.odb FORCE
 	@$$(call stamp,$$($(1)_DIR)/3_1_gplace.odb $$($(1)_SDC) flow/lib/common.tcl flow/$(1)/setup.tcl \
-	  flow/$(1)/detail.tcl $$($(1)_PLACE_SCRIPTS),$$(DONT_USE))
+	  flow/$(1)/detail.tcl flow/lib/spares.tcl $$($(1)_PLACE_SCRIPTS),$$(DONT_USE))
 
 $$($(1)_DIR)/3_place.odb: $$($(1)_DIR)/stamps/dplace
 	@rm -f $$@
@@ -119,7 +119,7 @@ $$($(1)_DIR)/equiv.pass: $$($(1)_DIR)/stamps/equiv
 	@touch $$@
 
 # Clock tree, and repair of setup at the slow corner and hold at both
-$(1)_STAGE_INPUTS = $$($(1)_SDC) flow/lib/common.tcl flow/lib/stages.tcl flow/$(1)/setup.tcl \
+$(1)_STAGE_INPUTS = $$($(1)_SDC) flow/lib/common.tcl flow/lib/stages.tcl flow/lib/spares.tcl flow/$(1)/setup.tcl \
   $$($(1)_PLACE_SCRIPTS) $$(PNR_HOOKS)
 
 $$($(1)_DIR)/stamps/cts: $$($(1)_DIR)/3_place.odb FORCE

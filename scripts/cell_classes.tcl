@@ -12,10 +12,10 @@ foreach path [list $database $netlist] {
   if {![file readable $path]} { error "cell_classes: cannot read $path" }
 }
 
-set classes {synthesized scan_added scan_enable clock repair hold other macros taps fill}
+set classes {synthesized scan_added scan_enable clock repair hold spare other macros taps fill}
 set labels {
   synthesized "Synthesized logic" scan_added "Added by scan insertion" scan_enable "Scan-enable tree"
-  clock "Clock tree" repair "Timing repair buffers" hold "Hold buffers" other "Other"
+  clock "Clock tree" repair "Timing repair buffers" hold "Hold buffers" spare "Spare cells and their ties" other "Other"
   macros "Macros" taps "Taps" fill "Fill"
 }
 set hold_ends {si d sram slice other}
@@ -86,7 +86,7 @@ while {[llength $nets]} {
     if {![$term isInputSignal]} continue
     set inst [$term getInst]
     set master [$inst getMaster]
-    if {[$master isBlock] || ![regexp {^(BUF|INV|HB)} [$master getName]]} continue
+    if {[$master isBlock] || ![regexp {^(BUF|INV|HB|CKINV)} [$master getName]]} continue
     set name [string map {\\ ""} [$inst getName]]
     if {[dict exists $scan_tree $name]} continue
     dict set scan_tree $name 1
@@ -147,6 +147,8 @@ dict for {name inst} $instances {
     set class taps
   } elseif {[$master getType] eq "CORE_SPACER" || [matches $cell {FILLER* DECAP*}]} {
     set class fill
+  } elseif {[string match spare_* $name]} {
+    set class spare
   } elseif {[dict exists $synthesized $name]} {
     set class synthesized
     if {[string match SDF* $cell] && ![string match SDF* [dict get $synthesized $name]]} { incr swapped }

@@ -12,6 +12,8 @@ detailed_placement
 improve_placement
 optimize_mirroring
 check_placement -verbose
+source flow/lib/spares.tcl
+report_spare_groups $::env(BUILD_DIR)/reports/3_place.spares.rpt 5.0
 
 # Spine utilization: cells whose centre lies in the spine over the spine's rows
 set block [ord::get_db_block]

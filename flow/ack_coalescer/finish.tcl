@@ -18,6 +18,8 @@ set_multicycle_path -hold -start [expr {$scan_enable_cycles - 1}] -from [get_por
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
+source flow/lib/spares.tcl
+report_spare_groups $::env(BUILD_DIR)/reports/6_final.spares.rpt 5.0
 
 # Check supplies, wiring and rules
 check_supplies

@@ -18,11 +18,31 @@ insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net scan_en -buffer_name scan_en_p
 # Place once without timing and stitch the chains by location. A timing-driven
 # placement would first buffer the slices' scan_out nets towards the old ports.
 global_placement -skip_io -density $place_density
+
+# Add the spare groups at their units' centroids, before stitching, so that each
+# spare flip-flop joins the chain that passes it
+source flow/lib/spares.tcl
+set spare_units {
+  {registers {^u_axi_regs\.} 2}
+  {dispatcher {^u_dispatcher\.} 2}
+  {arbiter {^u_event_arbiter\.} 2}
+  {spine {^u_[a-z_]+_spine[0-9]\.} 2}
+}
+set block [ord::get_db_block]
+
+# Put the spare flip-flops on the scan enable net that the other flip-flops use
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} { set scan_flop $inst; break }
+}
+add_spare_groups $spare_units [[$block findBTerm clk] getNet] [[$scan_flop findITerm SE] getNet]
 source flow/ack_coalescer/scan_chains.tcl
 buffer_ports -outputs -buffer_cell BUFx2_ASAP7_75t_R
 
-# Place for timing
+# Place for timing, with the spares held where they were made
+set spares [lmap inst [$block getInsts] { expr {[string match spare_* [$inst getName]] ? $inst : [continue]} }]
+foreach inst $spares { $inst setPlacementStatus FIRM }
 global_placement -timing_driven -routability_driven -density $place_density
+foreach inst $spares { $inst setPlacementStatus PLACED }
 
 # Repair slew, capacitance and fanout, which also builds the scan_en tree
 estimate_parasitics -placement

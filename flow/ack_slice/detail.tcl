@@ -10,6 +10,8 @@ detailed_placement
 improve_placement
 optimize_mirroring
 check_placement -verbose
+source flow/lib/spares.tcl
+report_spare_groups $::env(BUILD_DIR)/reports/3_place.spares.rpt 5.0
 
 # Report and save
 estimate_parasitics -placement

@@ -10,6 +10,8 @@ load_corner_stage 5_3_eco
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
+source flow/lib/spares.tcl
+report_spare_groups $::env(BUILD_DIR)/reports/6_final.spares.rpt 5.0
 
 # Check supplies and rules
 check_supplies
