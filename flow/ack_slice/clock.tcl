@@ -154,6 +154,43 @@ detailed_placement
 read_tree_constraints
 estimate_parasitics -placement
 
+# Hang each bank's register stage gates from one tree net. Data passes between these gates'
+# flip-flops every cycle, and where the tree put the gates on different branches, or at
+# different depths, those paths lost most of their reconvergence credit and took a hold
+# buffer each at FF. Take the net whose gates' arrival at SS lies nearest the bank's mean.
+set stage_gates {}
+foreach inst [$block getInsts] {
+  if {[regexp {^g_bank\[([0-9])\]\.u_pipe\.u_(op|read|update|prev)_cg\.u_icg$} [string map {\\ ""} [$inst getName]] -> bank]} {
+    dict lappend stage_gates $bank $inst
+  }
+}
+dict for {bank gates} $stage_gates {
+  set arrivals {}
+  foreach gate $gates {
+    set pin [get_pins [string map {\\ ""} [$gate getName]]/CLK]
+    lappend arrivals [tcl::mathop::+ {*}[clock_arrival $pin slow]]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] / 2.0}]
+  set best ""
+  foreach gate $gates arrival $arrivals {
+    set offset [expr {abs($arrival / 2.0 - $mean)}]
+    if {$best eq "" || $offset < [lindex $best 1]} { set best [list [[$gate findITerm CLK] getNet] $offset] }
+  }
+  set net [lindex $best 0]
+  set moved {}
+  foreach gate $gates arrival $arrivals {
+    set term [$gate findITerm CLK]
+    if {[$term getNet] eq $net} continue
+    unset_dont_touch [get_cells [$gate getName]]
+    $term disconnect
+    $term connect $net
+    set_dont_touch [get_cells [$gate getName]]
+    lappend moved [format "%s (%.1f ps from the mean)" [$gate getName] [expr {$arrival / 2.0 - $mean}]]
+  }
+  puts "clock: bank $bank stage gates on [$net getName], moved [llength $moved]: [join $moved {, }]"
+}
+estimate_parasitics -placement
+
 # Order each scan chain again on the built tree, so that its hops between clock branches go
 # between branches that share most of their clock path. Ordered by location, such a hop lost
 # most of its reconvergence credit and took a hold buffer whatever the direction of its skew.
