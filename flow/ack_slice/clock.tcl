@@ -89,49 +89,6 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   {*}$cts_options
 report_cts -out_file $::env(BUILD_DIR)/reports/4_cts.tree.rpt
 
-# Merge the delay buffers that the builder gives one clock gate each. It pads an armed map
-# gate, whose ICGx1 drives one buffer to its eight flip-flops, with a buffer of its own, and
-# with the spare flip-flops it gave 15 gates one each, up to five side by side under one
-# parent. Gates under one parent within a few microns share the first such buffer, which
-# keeps their depth and their delay within a picosecond.
-set padded {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]] || [[$inst getMaster] isSequential]} continue
-  set output [$inst findITerm Y]
-  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-  set loads [lmap term [[$output getNet] getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
-  if {[llength $loads] != 1 || ![string match ICG* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
-  dict lappend padded [[[$inst findITerm A] getNet] getName] [list $inst [lindex $loads 0]]
-}
-set merged 0
-set reach [ord::microns_to_dbu 6.0]
-dict for {parent items} $padded {
-  set kept {}
-  foreach item [lsort -integer -index 0 [lmap item $items { list [lindex [[lindex $item 0] getLocation] 0] {*}$item }]] {
-    lassign $item x buffer gate_clock
-    set target ""
-    foreach keeper $kept {
-      lassign [[lindex $keeper 0] getLocation] kx ky
-      lassign [$buffer getLocation] ox oy
-      if {abs($kx - $ox) + abs($ky - $oy) <= $reach} { set target $keeper; break }
-    }
-    if {$target eq ""} {
-      lappend kept [list $buffer]
-      continue
-    }
-    set gate [$gate_clock getInst]
-    set net [[$buffer findITerm Y] getNet]
-    unset_dont_touch [get_cells [$gate getName]]
-    $gate_clock disconnect
-    $gate_clock connect [[[lindex $target 0] findITerm Y] getNet]
-    set_dont_touch [get_cells [$gate getName]]
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $net
-    incr merged
-  }
-}
-puts "clock: merged $merged delay buffers of single clock gates into their neighbours"
-
 # Hang each SRAM ahead of the registers that take its read data. Find the leaf that clocks most
 # of them and climb the tree from that leaf's input, one buffer and then sram_lead_levels more.
 # The SRAM's gate takes its clock there and drives the SRAM clock pin through a copy of the leaf
