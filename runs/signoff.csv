@@ -5,33 +5,33 @@ ack_coalescer,bench_latency_slice1,12
 ack_coalescer,bench_latency_slice2,12
 ack_coalescer,bench_latency_slice3,14
 ack_coalescer,bench_spread_per_kcycle,1000
-ack_coalescer,cell_area_um2,2695.42
+ack_coalescer,cell_area_um2,2673.84
 ack_coalescer,core_area_um2,72199.6
 ack_coalescer,die_area_um2,72980.5
 ack_coalescer,excepted_endpoints,0
 ack_coalescer,exceptions,2
-ack_coalescer,hold_slack_ns,0.007061
+ack_coalescer,hold_slack_ns,0.007658
 ack_coalescer,period_ns,0.8889
-ack_coalescer,power_mw,125.816
-ack_coalescer,setup_slack_ns,0.079923
-ack_coalescer,synth_cells,13553
+ack_coalescer,power_mw,125.9528
+ack_coalescer,setup_slack_ns,0.047325
+ack_coalescer,synth_cells,13490
 ack_coalescer,timed_endpoints,16934
-ack_coalescer,wire_length_um,236021
+ack_coalescer,wire_length_um,234366
 ack_slice,bench_bank_per_kcycle,499.7
 ack_slice,bench_latency_slice0,14
 ack_slice,bench_latency_slice1,12
 ack_slice,bench_latency_slice2,12
 ack_slice,bench_latency_slice3,14
 ack_slice,bench_spread_per_kcycle,1000
-ack_slice,cell_area_um2,5374.8
+ack_slice,cell_area_um2,5371.34
 ack_slice,core_area_um2,13132.6
 ack_slice,die_area_um2,13400
 ack_slice,excepted_endpoints,0
 ack_slice,exceptions,2
-ack_slice,hold_slack_ns,0.015443
+ack_slice,hold_slack_ns,0.014909
 ack_slice,period_ns,0.8889
-ack_slice,power_mw,29.4564
-ack_slice,setup_slack_ns,0.065674
+ack_slice,power_mw,29.4926
+ack_slice,setup_slack_ns,0.04376
 ack_slice,synth_cells,24551
 ack_slice,timed_endpoints,36148
-ack_slice,wire_length_um,225144
+ack_slice,wire_length_um,225289
