@@ -9,6 +9,7 @@ include flow/clock_tree.mk
 include scripts/checks.mk
 include scripts/clock_power.mk
 include flow/handoff.mk
+include eco/eco.mk
 include tb/tb.mk
 include tb/duty/duty.mk
 -include model/model.mk
@@ -37,8 +38,9 @@ early-%: build/%/3_1_gplace.odb
 # each at its own pinned thread count.
 .PHONY: ci ci-layout
 ci:
-	@echo "ci: function checks of both levels, and both levels through global placement with equivalence"
-	$(MAKE) -j 3 function-ack_slice function-ack_coalescer ci-layout
+	@echo "ci: function checks of both levels and of ECO 1, and both levels through global placement with equivalence"
+	$(MAKE) eco-source
+	$(MAKE) -j 5 function-ack_slice function-ack_coalescer eco-function-ack_slice eco-function-ack_coalescer ci-layout
 	@echo "ci: slice state checker on the RTL and on the top's netlist, and on planted faults"
 	$(MAKE) tb-checker tb-checker-gates test-tb-checker
 	@echo "ci: early sign-off of both levels"
@@ -56,19 +58,21 @@ ci-layout:
 	done
 	@echo "ci: both levels placed, constrained and proved equal to the RTL"
 
-# Whole sign-off of both levels, then the own checks on the final layouts and the flow's
-# correlation with sign-off. Like the hand-off,
-# it writes only under build/, so that a release run leaves the checkout clean. The top is made
-# in a second make call, which then takes its slice views from the routed slice.
-# Every part runs, and the target fails if any failed.
+# Whole sign-off: release 1.4's layouts and ECO 1 on them, the sign-off of the base and the ECO
+# configurations at both levels, then the own checks on the ECO layouts and the flow's
+# correlation with sign-off there. Like the hand-off, it writes only under build/, so that a
+# release run leaves the checkout clean. The top is made in a second make call, which then
+# takes its slice views from the routed slice. Every part runs, and the target fails if any
+# failed.
 .PHONY: signoff
 signoff:
 	$(MAKE) gds-ack_slice
 	$(MAKE) slice-views gds-ack_coalescer
+	$(MAKE) eco-source eco-ack_slice eco-slice-views eco-synth eco-ack_coalescer
 	@status=0; \
 	$(SIGNOFF) run signoff/ack_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(SIGNOFF) run signoff/ack_coalescer.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) checks SLICE_STAGE=6_final TOP_STAGE=6_final || status=1; \
-	$(MAKE) correlation SLICE_STAGE=6_final TOP_STAGE=6_final || status=1; \
-	$(MAKE) clock-power test-clock-power SLICE_STAGE=6_final TOP_STAGE=6_final || status=1; \
+	$(SIGNOFF) run signoff/ack_slice_eco1.toml -j $(SIGNOFF_JOBS) --out $(ECO_ROOT)/signoff/ack_slice || status=1; \
+	$(SIGNOFF) run signoff/ack_coalescer_eco1.toml -j $(SIGNOFF_JOBS) --out $(ECO_ROOT)/signoff/ack_coalescer || status=1; \
+	$(MAKE) eco-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: some part failed"; fi; exit $$status

@@ -40,9 +40,12 @@ HANDOFF_WRITTEN := $(HANDOFF_TOP)/ack_coalescer.lef,handoff_SS \
 handoff_comma := ,
 handoff_field = $(word $(2),$(subst $(handoff_comma), ,$(1)))
 HANDOFF_FILES := $(foreach item,$(HANDOFF_COPIES),$(call handoff_field,$(item),2)) $(foreach item,$(HANDOFF_WRITTEN),$(call handoff_field,$(item),1))
+# The top's stamps compared with the present slice views and top inputs. An ECO's top keeps
+# release 1.4's synthesis and floorplan with new slice views, so its hand-off compares none.
+HANDOFF_STAMP_STAGES ?= synth floorplan
 HANDOFF_INPUTS := $(foreach level,ack_slice ack_coalescer,$(addprefix $(BUILD_ROOT)/$(level)/6_final.,odb def gds v)) \
   $(foreach item,$(HANDOFF_COPIES),$(call handoff_field,$(item),1)) $(HANDOFF_SIGNOFF) \
-  $(BUILD_ROOT)/ack_coalescer/stamps/synth $(BUILD_ROOT)/ack_coalescer/stamps/floorplan
+  $(foreach stage,$(HANDOFF_STAMP_STAGES),$(BUILD_ROOT)/ack_coalescer/stamps/$(stage))
 
 .PHONY: handoff handoff-inputs handoff-signed test-handoff
 handoff: $(HANDOFF_DIR)/MANIFEST.csv
@@ -81,7 +84,7 @@ $(HANDOFF_WORK)/stamps/top_floorplan: FORCE | handoff-inputs
 handoff-signed: $(HANDOFF_WORK)/stamps/top_synth $(HANDOFF_WORK)/stamps/top_floorplan \
     $(foreach item,$(HANDOFF_COPIES),$(call handoff_field,$(item),2))
 	@echo "handoff: comparing the slice views, GDS and constraints with what the flow and sign-off read"
-	@for stage in synth floorplan; do \
+	@for stage in $(HANDOFF_STAMP_STAGES); do \
 	  cmp -s $(HANDOFF_WORK)/stamps/top_$$stage $(ack_coalescer_DIR)/stamps/$$stage || \
 	    { echo "handoff: FAIL, the top's $$stage stamp does not match the present slice views and top inputs"; exit 1; }; \
 	  echo "handoff: top $$stage stamp matches"; \

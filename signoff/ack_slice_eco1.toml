@@ -1,0 +1,138 @@
+include = "signoff/ack_slice.limits.toml"
+name = "ack_slice-eco1"
+design = "build/eco/ack_slice.json"
+
+[files]
+synth = "build/eco/ack_slice/1_synth.v"
+def = "build/eco/ack_slice/6_final.def"
+gds = "build/eco/ack_slice/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ack_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ack_slice_shift.sdc"]
+
+# Slice port budgets, against the mean clock arrival at the port registers.
+# The first entry of each mode is the loosest; the groups tighten it.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.32]
+output_ns = [0.0, 0.17]
+
+[[timing.port]]
+[[timing.port]]
+name = ["desc_credit*", "desc_open"]
+modes = ["func"]
+output_ns = [-0.03, 0.17]
+
+[[timing.port]]
+name = ["evt_credit"]
+modes = ["func"]
+input_ns = [0.0, 0.41]
+
+[[timing.port]]
+name = ["evt_valid", "evt_data*"]
+modes = ["func"]
+output_ns = [-0.04, 0.27]
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["func"]
+input_ns = [0.0, 0.43]
+
+[[timing.port]]
+name = ["tick"]
+modes = ["func"]
+input_ns = [0.0, 0.37]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [-0.01, 0.45]
+output_ns = [-0.01, 0.45]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_ns = [0.0, 0.46]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [-0.01, 5.18]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [-0.01, 0.46]
+
+[[timing.port]]
+name = ["desc_credit*", "desc_open", "evt_valid", "evt_data*"]
+modes = ["shift"]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[extra_bench]]
+top = "ack_gating_tb"
+files = ["build/eco/src/rtl/top/ack_top_pkg.sv", "build/eco/src/rtl/top/ack_station.sv", "build/eco/src/rtl/top/ack_gated_station.sv", "build/eco/src/rtl/top/ack_desc_input.sv",
+         "build/eco/src/rtl/top/ack_dispatcher.sv", "build/eco/src/rtl/top/ack_event_buffer.sv", "build/eco/src/rtl/top/ack_event_arbiter.sv",
+         "build/eco/src/rtl/top/ack_record_counters.sv", "build/eco/src/rtl/top/ack_axi_regs.sv", "build/eco/src/rtl/top/ack_tick_gen.sv",
+         "build/eco/src/rtl/top/ack_clock_divider.sv", "build/eco/src/rtl/top/ack_coalescer.sv", "tb/models/fakeram_256x64.v",
+         "tb/models/fakeram7_256x32.v", "build/eco/src/tb/ack_ref_model.sv", "build/eco/src/tb/ack_gating_tb.sv"]
+plusargs = ["+test=pulse"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# ECO 1 is a metal-only change on release 1.4's routed layout
+[frozen]
+start = "build/ack_slice/6_final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "ECO 1 moves connections onto spare cells placed in release 1.4, and routes only the changed nets"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# The nets that the ECO script lists for routing
+[[goal]]
+figure = "nets_rerouted"
+min = 36
+max = 36
