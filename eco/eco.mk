@@ -112,9 +112,26 @@ eco-placed-views:
 eco-checks: eco-placed-views
 	@status=0; \
 	$(MAKE) checks $(ECO_CHECK_ARGS) || status=1; \
-	$(MAKE) correlation $(ECO_CHECK_ARGS) DOC_RUN=$(DOC_RUN) || status=1; \
+	$(MAKE) eco-correlation || status=1; \
 	$(MAKE) clock-power test-clock-power $(ECO_CHECK_ARGS) || status=1; \
 	if [ $$status -ne 0 ]; then echo "eco-checks: some part failed"; fi; exit $$status
+
+# The flow's timing of each ECO layout and mode against the ECO sign-off's. The level's own
+# rules would remake the ECO tree's databases from the RTL, so the mode timing runs here.
+ECO_CHECK_VIEWS := $(ECO_ROOT)/checks/slice_6_final.top_6_final
+define eco_mode
+.PHONY: eco-mode-$(1)-$(2)
+eco-mode-$(1)-$(2):
+	@$$(call logged,$(ECO_ROOT)/$(1)/logs/6_final.mode_$(2).log,env $$($(1)_ENV) BUILD_DIR=$(ECO_ROOT)/$(1) \
+	  MACRO_LIBS="$(3)" MODE=$(2) $$(PNR_RUN) flow/lib/mode_timing.tcl)
+endef
+$(foreach mode,func shift,$(eval $(call eco_mode,ack_slice,$(mode),$(ack_slice_MACRO_LIBS))))
+$(foreach mode,func shift,$(eval $(call eco_mode,ack_coalescer,$(mode),$(abspath $(ECO_SLICE_VIEWS)/ack_slice_SS.lib))))
+
+.PHONY: eco-correlation
+eco-correlation: $(foreach level,ack_slice ack_coalescer,$(foreach mode,func shift,eco-mode-$(level)-$(mode)))
+	@$(call checked,$(ECO_ROOT)/checks/logs/correlation.log,python3 scripts/correlation.py --build $(ECO_ROOT) \
+	  --views $(ECO_CHECK_VIEWS) --run $(DOC_RUN) --out $(ECO_ROOT)/checks/correlation)
 
 # Function checks of the ECO configurations on the patched RTL and testbench
 .PHONY: eco-function-ack_slice eco-function-ack_coalescer
