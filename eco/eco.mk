@@ -29,13 +29,13 @@ ECO_TOP_RTL = $(addprefix $(ECO_SRC)/,$(ack_coalescer_RTL))
 ECO_SLICE_VIEWS := $(ECO_ROOT)/ack_slice/views
 
 $(ECO_ROOT)/ack_slice/1_synth.v: $(ECO_SRC)/design.json
-	@rm -f $@ && mkdir -p $(@D)/logs
+	@rm -f $@ && mkdir -p $(@D)/logs $(@D)/reports
 	@$(call logged,$(@D)/logs/1_synth.log,env TOP=ack_slice OUT_DIR=$(@D) RTL_FILES="$(ECO_SLICE_RTL)" \
 	  SDC=$(ack_slice_SDC) SYNTH_LIBS="$(LIBS) $(ack_slice_MACRO_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS)" \
 	  DONT_USE="$(SYNTH_DONT_USE)" $(SYNTH_RUN))
 
 $(ECO_ROOT)/ack_coalescer/1_synth.v: $(ECO_SRC)/design.json $(ECO_SLICE_VIEWS)/ack_slice_SS.lib
-	@rm -f $@ && mkdir -p $(@D)/logs
+	@rm -f $@ && mkdir -p $(@D)/logs $(@D)/reports
 	@$(call logged,$(@D)/logs/1_synth.log,env TOP=ack_coalescer OUT_DIR=$(@D) RTL_FILES="$(ECO_TOP_RTL)" \
 	  SDC=$(ack_coalescer_SDC) SYNTH_LIBS="$(LIBS) $(abspath $(ECO_SLICE_VIEWS)/ack_slice_SS.lib)" \
 	  SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS)" DONT_USE="$(SYNTH_DONT_USE)" $(SYNTH_RUN))
