@@ -262,3 +262,71 @@ Release 1.3.
      - A raised minimum on a slice port carries the same figure in the shift constraints and the sign-off configuration, with its reason. Release 1.3 raises none, because every port budget of release 1.2 stays.
      - The sign-off's shift-mode hold at both levels in SO10; the slice's constraints, which keep every functional input at 0 in both modes
      - Passed
+
+Release 1.4 review
+------------------
+
+The plan of release 1.4, which adds spare cells to both levels, and of
+release 1.4.1, which makes the first change of function (ECO 1, a
+``CNP_THRESHOLD`` of 0 turns congestion notification off) as a metal-only
+change on release 1.4's layouts, was reviewed against the requirements, the
+RTL, flow and interface specification of release 1.3, the cell library, the
+sign-off's notes on frozen layouts and ECOs, and the records of run SO10,
+for ordinary operation, mode changes and budgets together. The figures below
+are from run SO14, the release run of 1.4, run SO15, the release run of
+1.4.1, and the builds in the run record, sections Release 1.4 and
+Release 1.4.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 16 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 22
+     - A spare flip-flop with its clock tied to a constant is an unclocked register, so the placement stage's constraint check and CI's check of each mode fail with 16 of them per slice. Wiring its clock to a leaf later adds a tree sink, which the frozen clock tree comparison refuses.
+     - High
+     - Each group's spare flip-flop is an ``SDFHx1`` on the free clock, made after global placement and before the tree, with its data input tied low, stitched into the chain that passes it, and not ``dont_touch``. An ECO rewires only its data input and output.
+     - The placement stage's constraint check and each mode's check in SO14 and in CI; the scan shift check through every chain (8,795 flip-flops in 8 chains per slice, 17 chains at the top); the frozen clock tree comparison of both ECO configurations in SO15
+     - Passed
+   * - 23
+     - The library has no MUX2, and the flow bars every xp and x1p size. ECO 1's zero test reaches the four update stages of a slice over about 150 um, where an x1 gate's output transition at SS exceeds the 320 ps limit, and no cell may be resized.
+     - High
+     - Groups of allowed drives: x1 gates, ``AO22x1`` with an inverter as the multiplexer, ``AND2x2``, ``OR2x2``, two ``BUFx2`` and two ``BUFx4``. The zero test drives each half of the slice through a spare ``BUFx4``.
+     - The electrical check of both ECO configurations in SO15; the spares used, listed in the run record
+     - Passed
+   * - 24
+     - An incremental route of the 36 changed slice nets also moves neighbouring and clock wires, and the frozen table, which compares cells, places and clock sinks, does not see moved wires while the flip-flop skew stands within 2 ps of its limit.
+     - High
+     - The changed nets are routed in a scratch session read from the DEF, with every other net held as special wiring and the nets with a non-default rule compared after the route, and their wiring is spliced into the patched DEF. The splice fails if any other net's wiring text differs. The goal on ``nets_rerouted`` is the script's list.
+     - The frozen tables and goals of both ECO configurations in SO15 (36 and 2 nets rerouted, no cell added, removed, moved or resized); the flat clock table on the ECO layouts
+     - Passed
+   * - 25
+     - The locked testbench fails on ECO 1 well beyond its checks of a threshold of 0: the register mirror holds 1 after a write of 0, and the model takes each marked descriptor at threshold 0 as a CNP.
+     - Medium
+     - The run record gives the locked bench's failing runs on ECO 1 and their first errors. That nothing else changed rests on the patched testbench and on equivalence.
+     - The locked bench on the patched RTL (Test plan, section ECO 1): the runs ``axi`` (5 errors) and ``regs`` (61 errors) fail, the other ten pass
+     - Passed
+   * - 26
+     - The slice's design file already lists twelve runs, the most that the sign-off's bench takes, so a thirteenth run of a new test fails the design check.
+     - Medium
+     - The new test ``cnp_off`` joins the register run: ``+test=regs,cnp_off``.
+     - The design and bench checks of both ECO configurations, in CI and in SO15
+     - Passed
+   * - 27
+     - The update compares the incremented count, so with ``marks`` at 3 a threshold of 4 also sends the CNP at the next marked descriptor, against the plan's wording on the count.
+     - Low
+     - The patched Interface specification words rule 5 on the count plus one, and the new test writes a threshold equal to a flow's held count plus one.
+     - The patched testbench's ``cnp_off`` test, on the patched RTL and on both ECO netlists
+     - Passed
+
+Facts corrected at this review: a timer operation takes a slot by force after
+2,048 cycles, as the Interface specification (section Ticks and timers)
+says, not after 16; the library has no MUX2 cell; and three bounds of
+release 1.4 are tighter than release 1.3's aims (hold buffers flat at most
+2,500, clock network power within 1% and sign-off power within 0.5% of
+release 1.3).

@@ -573,6 +573,14 @@ insertion limit, of which the 5% late derate takes about 24 ps. The
 clock tree runs report the insertion delay for each slice instance and each
 macro class at the SS and FF corners.
 
+Inside the slice, the tree builder balances the clock gates against the free
+flip-flops, and its topology moves with small changes of placement. One
+step after it keeps what hold repair costs stable: the four register stage
+gates of each bank (operation, read, update and previous-word) hang from
+one tree net, the one whose gates arrive nearest their mean at SS, because
+data passes between their flip-flops every cycle and paths between gates on
+different branches lose their reconvergence credit.
+
 Clock gates
 -----------
 
@@ -884,6 +892,150 @@ buffers by this count (Runs, section Release 1.2). The scan-enable trees serve 8
 in a slice and 3,971 in the top, about one buffer for 17 flip-flops. Only
 the hold buffers and the clock trees were traced to their cause. The repair
 buffers and the scan-enable trees were not analyzed further.
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a later change of function can be
+made in the metal layers alone. A spare group holds 21 cells and a tie cell,
+all RVT like most logic cells at both levels, and all of drives that the
+flow allows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Use in an ECO
+   * - ``INVx1``
+     - 2
+     - inversion, and the select of the multiplexer
+   * - ``NAND2x1``, ``NOR2x1``
+     - 3 each
+     - small logic
+   * - ``NAND3x1``, ``NOR3x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x1``
+     - 1 each
+     - small logic
+   * - ``AO22x1``
+     - 1
+     - a multiplexer with one inverter, since the library has no MUX2
+   * - ``AND2x2``, ``OR2x2``
+     - 1 each
+     - a gate with the drive of a buffer
+   * - ``BUFx2``, ``BUFx4``
+     - 2 each
+     - a long ECO net, or hold padding, since an ECO adds and resizes no cell
+   * - ``SDFHx1``
+     - 1
+     - a state bit
+   * - ``TIELOx1``
+     - 1
+     - holds every input of the group low
+
+The slice has 16 groups: one at each bank's update stage and one at its read
+stage, two at the timer wheel's scanner, one at the descriptor queues, one at
+the event queue, two at the record output and two at the configuration
+registers. The top has 8: two each at the register block, the dispatcher,
+the event arbiter and the middle of the spine stations. The global placement
+stage makes them after placement. It finds each unit's registers by name,
+cuts a unit with two groups into halves along its longer side, and puts
+each group in three rows around the centroid, where detailed placement
+legalizes it. The placement and final stages report each group's distance
+from its centroid in ``reports/3_place.spares.rpt`` and
+``reports/6_final.spares.rpt``, and fail beyond 5 um.
+
+Every combinational input is tied low, and the combinational spares and
+their tie net are ``dont_touch``, so that timing repair neither uses nor
+removes them. The spare flip-flop is a scan flip-flop on the free clock with
+its data input tied low. It is made before stitching, so that it joins the
+chain that passes it, and before the clock tree, which takes it as an
+ordinary sink. It is not ``dont_touch``, because the tree builder refuses a
+``dont_touch`` sink. An ECO that needs a state bit rewires only its data
+input and output. Spares, their ties and the fill around them belong to the
+base layers.
+
+.. list-table:: Spare cells in run SO14
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Cells with ties
+     - Area (um2)
+     - Cells without spares
+     - Row utilization with and without spares
+   * - ``ack_slice``
+     - 16
+     - 352
+     - 39.4
+     - 24,448 synthesized, 28,061 placed outside taps and fill
+     - 56.0% and 55.6%
+   * - ``ack_coalescer``
+     - 8
+     - 176
+     - 19.7
+     - 13,488 synthesized, 16,823 placed outside taps and fill
+     - spine 48.4% and 48.0%, since all eight groups lie in the spine
+
+The size figures of the requirements are compared without the spares. The
+spare flip-flops add 16 sinks to each slice's clock tree and 8 to the top's.
+With them the tree builder gave 15 armed map gates a padding buffer each,
+and the slice's tree has 754 buffers, 3 more than release 1.3's.
+
+Functional ECOs
+---------------
+
+A change of function after release 1.4 is made in the metal layers of
+release 1.4's routed layouts, which ``make`` rebuilds from that release's
+own RTL and scripts. Everything that the change needs besides the layouts
+lies in ``eco/``: the RTL, testbench and Interface specification changes as
+patches, which ``make eco-source`` applies to a copy under ``build/eco/src``,
+and a script for each level that makes the connection changes by name.
+``make eco-ack_slice`` and ``make eco-ack_coalescer`` run the ECO on a
+level:
+
+#. ``eco/LEVEL.tcl`` reads the final database, finds the cells it changes
+   through the registers around them, moves pins onto spare cells and new
+   nets, and writes the patched DEF and the list of nets whose pins changed,
+   the spares' tie nets among them. It fails where the netlist is not as it
+   expects.
+#. ``eco/route_nets.tcl`` reads the patched DEF in a session of its own,
+   turns every other signal net into special wiring, routes the listed nets
+   alone with the level's layers and settings, and fails unless the router
+   leaves the held wiring and the nets with a non-default rule as they were
+   and reports no violation. A net that the router must also rip up, such
+   as one that blocks every access to a changed pin, is named with its
+   reason and must join the list.
+#. ``eco/splice_def.py`` writes the patched DEF with the routed nets'
+   wiring, fails if any other net's wiring differs, and reports the layers
+   whose shapes changed.
+#. ``eco/check_route.tcl`` reads the result, traces every listed net from
+   pin to pin, and runs the router's rule check over the whole layout.
+#. ``eco/finish.tcl`` writes the database and netlist and times the
+   extracted layout at SS and FF, with a report of the worst setup and hold
+   through every routed net.
+
+The slice's ECO comes first. Its ports stay, so its LEF keeps its pins, and
+``make eco-slice-views`` writes its timing views again for the top's ECO.
+The sign-off configurations ``signoff/ack_slice_eco1.toml`` and
+``signoff/ack_coalescer_eco1.toml`` include the same locked limits. Their
+``[frozen]`` table holds the base layers, ports, pins, pin order, outline
+and clock tree to release 1.4's layout, and their goals hold cells added,
+removed, moved and resized at 0 and the rerouted nets at the script's list.
+Equivalence compares each ECO netlist with the synthesized patched RTL
+(``make eco-synth``). ``make eco-checks`` runs the project's checks on the
+ECO layouts.
+
+ECO 1 maps the patched RTL as follows. In the slice, the zero test of
+``cnp_threshold_q`` is ``NOR3(NAND3, NAND3, NAND2)`` over the register's
+eight QN outputs, from the configuration groups, driven to each half of the
+slice by the ``BUFx4`` of bank 0's and bank 2's update groups. In each bank,
+the arrival's ECN bit reaches the update stage as ``!(descriptor && ecn)``
+behind ``s2_op[48]``; the update group's ``OR2x2`` adds the zero test to it
+for the mark count, and its ``NOR2x1`` gives the gated bit to the CNP
+compare, while the record's ``ecn`` flag keeps the raw bit. In the top,
+bit 0 of ``u_axi_regs.cnp_threshold`` took ``AO221(held, written, zero)``,
+where the third term stored 1 for a written 0; that input now takes the tie
+of the nearer register block group.
 
 Queue depth
 -----------

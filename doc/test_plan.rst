@@ -386,3 +386,69 @@ behind a timer operation that wrote nothing once in each of the 16 banks, and
 banks. The mutants 92 and 95, and 22 applied to every slice, were also put
 into copies of the RTL and run with the three tests on the simulator. Only
 ``reset_tick`` failed, and only on mutant 22.
+
+ECO 1
+-----
+
+ECO 1 (a ``CNP_THRESHOLD`` of 0 turns congestion notification off) changes
+the testbench and the reference model as a patch, ``eco/tb.patch``, which
+``make eco-source`` applies to a copy of the sources with the RTL and
+specification patches. The locked testbench stays as it is. In the patched
+model a marked descriptor is neither counted nor compared while the
+threshold is 0, its record keeps the ``ecn`` bit, and a descriptor whose
+record would have been a CNP alone sends none. The register mirror stores a
+written 0 as 0.
+
+The new test ``cnp_off`` joins the register run, ``+test=regs,cnp_off``, so
+the bench keeps twelve runs. It starts with a core reset, runs marked
+traffic to all 16 banks and, at a threshold of 8, gives five flows in each
+bank 0, 2, 3, 5 and 7 marks and one more flow an outstanding NAK. It then
+writes a threshold of 0 with traffic running. While the threshold is 0 it
+checks that the register reads 0, that no record carries ``cnp`` and the
+``CNP_COUNT`` registers stand still, that every bank receives marked
+descriptors, that every ACK keeps ``ecn`` without ``cnp``, and that the
+flows with a NAK outstanding send nothing. It then writes a threshold of 4,
+the held count plus one of the flow holding 3, and checks that each flow
+sends exactly one CNP, at its 4th, 2nd, 1st, 1st and 1st marked
+descriptor, and each flow with a NAK outstanding one CNP alone at its 4th.
+A count kept while the threshold was 0 would bring the CNP early, a count
+cleared would bring it late. Traffic during the update window of each
+threshold write carries no mark, so the outcome does not depend on when the
+write reaches the slices.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Bench
+     - Design
+     - Result
+   * - Patched
+     - Patched RTL, in both simulators
+     - All 12 runs pass (7.2 s in the simulator, 9.7 s in Verilator); ``regs,cnp_off`` also passed with seeds 2 to 7
+   * - Patched
+     - Both ECO netlists (sign-off ``gatesim``, run SO15)
+     - Pass
+   * - Patched
+     - Release 1.4's RTL
+     - ``axi`` fails with 5 errors, first ``full write: read of 08 gave 00000001 ..., expected 00000000``; ``regs,cnp_off`` fails with 511 errors, of which the run prints the first 40, all from the register step that writes 0; its own progress lines report 332 CNP records while the threshold was 0 and 0 of 80 probe flows with ``ecn`` and without ``cnp``. ``+test=cnp_off`` alone fails first with ``CNP_THRESHOLD written 0: read of 08 gave 00000001 with 00, expected 00000000 with 00``
+   * - Locked
+     - Patched RTL
+     - ``axi`` fails with 5 errors, first ``full write: read of 08 gave 00000000 with 00, expected 00000001 with 00``; ``regs`` fails with 61 errors, first ``flow 4d0 record for the descriptor of cycle 5940 ...: expected ... cnp ecn, seen ... ack due timer``, all 61 on descriptors inside the threshold-0 step; the other ten runs pass
+   * - Locked
+     - Release 1.4's RTL and both netlists
+     - All 12 runs pass (the sign-off of run SO14)
+
+The runs on release 1.4's RTL and the locked bench's runs on the patched
+RTL were made once, in the simulator with seed 1, outside the sign-off;
+release 1.4's RTL is release 1.3's, which release 1.4 does not change.
+
+The ECO configurations' mutation checks run on the patched RTL with the
+patched bench (``make eco-function-ack_slice`` and
+``make eco-function-ack_coalescer``). The top's bench alone catches every
+mutant and every control mutant. The slice's catches every mutant and 90%
+of the control mutants; mutant 92, argued above, survives, and 94 is caught
+only by the extra bench, as in release 1.3. Not tested: a descriptor
+in flight while the threshold changes (kept out of ``cnp_off`` on purpose),
+marks saturated at 255 with a threshold of 0, and a register reset while the
+threshold is 0. The model-checking models have no threshold-0 case.
