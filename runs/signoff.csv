@@ -30,9 +30,10 @@ ack_coalescer-eco1,excepted_endpoints,0
 ack_coalescer-eco1,exceptions,2
 ack_coalescer-eco1,hold_slack_ns,0.007659
 ack_coalescer-eco1,period_ns,0.8889
-ack_coalescer-eco1,power_mw,125.9552
+ack_coalescer-eco1,power_mw,125.955
 ack_coalescer-eco1,setup_slack_ns,0.047481
 ack_coalescer-eco1,synth_cells,11896
+ack_coalescer-eco1,timed_endpoints,16984
 ack_coalescer-eco1,wire_length_um,234377
 ack_slice,bench_bank_per_kcycle,499.7
 ack_slice,bench_latency_slice0,14
@@ -68,4 +69,5 @@ ack_slice-eco1,period_ns,0.8889
 ack_slice-eco1,power_mw,29.4932
 ack_slice-eco1,setup_slack_ns,0.043509
 ack_slice-eco1,synth_cells,24849
+ack_slice-eco1,timed_endpoints,36286
 ack_slice-eco1,wire_length_um,225635
