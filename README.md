@@ -7,13 +7,14 @@ notification records to the transmit scheduler, coalescing ACKs on a timer
 wheel. It is built in ASAP7 at 1.125 GHz as a top level, `ack_coalescer`,
 around four copies of one hardened partition, `ack_slice`. Each slice holds
 1,024 flows in four 256x64 SRAM banks and runs a 256-slot timer wheel in one
-256x32 SRAM, so the block holds 20 macros. As placed it has 111,214 cells of
-synthesized logic and 130,070 cells in all, taps and fill left out (run SO10).
+256x32 SRAM, so the block holds 20 macros. As placed it has 111,280 cells of
+synthesized logic and 130,651 cells in all, taps and fill left out, of which
+1,584 are spare cells for metal-only changes (run SO14).
 
 ![Routed top level: four slices, the spine in the middle, corridors above and below](doc/images/ack_coalescer.png)
 
 The routed top, 602 x 121.2 um, drawn by `make readme-picture`
-from the layout of run SO10. The clock trees of both levels over their
+from the layout of run SO14. The clock trees of both levels over their
 layouts are in [doc/images](doc/images) (`ack_slice_clock_tree.png`,
 `ack_coalescer_clock_tree.png`), drawn by `make clock-tree-pictures` from the
 same run.
@@ -260,82 +261,185 @@ of its own (be90252), which CI runs and the release run does not, and the
 records of the run. Releases 1.0 (7dfbad1), 1.0.1 (4e3f539), 1.1 (4f5ab86)
 and 1.2 (9c564f4) build from their own commits.
 
+## Release 1.4
+
+Release 1.4 is commit b5d8034. Run SO14 made both levels with `make
+signoff` from a clean clone of that commit, at four threads, and gave
+`SIGNOFF PASS` on the slice. A kill command aimed at another run then
+matched the recipe and stopped it, so the rest of the recipe (the top's
+sign-off, `make checks`, `make correlation` and `make clock-power`) and
+`make handoff` ran by hand with the recipe's own commands in the same clone
+and build. The top gave `SIGNOFF PASS`, and `make checks`, `make
+correlation` and `make clock-power` passed. The hand-off manifest names
+commit b5d8034 with a clean tree and 47 files. CI passed at that commit.
+This release adds spare cells to both levels and changes nothing else, so
+that a later change of function can be made in the metal layers alone.
+
+- Each spare group holds 21 cells of drives that the flow allows (two
+  `INVx1`, three `NAND2x1` and three `NOR2x1`, one each of `NAND3x1`,
+  `NOR3x1`, `AOI22x1`, `OAI22x1`, `AO22x1`, `XOR2x1`, `AND2x2`, `OR2x2`, two
+  `BUFx2`, two `BUFx4` and one `SDFHx1`) and a tie cell. The slice has 16
+  groups and the top 8, at the units that the Specification's section Spare
+  cells lists, each within 3.5 um (slice) and 4.9 um (top) of its unit's
+  centroid in the final layouts (3.4 and 2.7 um after placement).
+- Combinational inputs are tied low and the combinational spares are
+  `dont_touch`. The spare flip-flop is on the free clock, made before the
+  tree and stitched into the chain that passes it.
+- The slice's clock stage hangs each bank's four register stage gates from
+  one tree net. With the spare sinks the tree builder had put them on
+  branches of different depth, and hold repair took 3,516 buffers flat.
+- Scripts that trace buffer trees take `CKINVDC` cells as inverters, since
+  repair put one into the slice's scan-enable tree.
+
+| Figure, flat at SS unless said | Release 1.3 (run SO10) | Release 1.4 (run SO14) | Bound of 1.4 |
+|---|---|---|---|
+| Sign-off setup slack, slice, top, flat | +39.8, +84.3, +39.8 ps | +43.8, +47.3, +33.0 ps | at least +25 ps each: met |
+| Sign-off hold slack, slice, top, flat (flat at SS and FF) | +14.8, +10.0, +31.7 and +10.0 ps | +14.9, +7.7, +37.6 and +7.7 ps | at least 0: met |
+| Hold buffers, flat (`make check-targets`) | 2,380 | 2,378 | at most 2,500: met |
+| `clk_reg` after `clk`, latest register, SS | +27.7 ps | +20.8 ps | 0 to +40 ps: met |
+| `clk` insertion; flip-flop skew; SRAM leads at SS | 378.0; 33.6; 32.3 to 34.7 ps | 371.0; 33.5; 32.9 to 39.5 ps | at most 400; at most 35; within 10 ps of 35 ps: met |
+| Tree buffers and inverters per slice, gates apart | 751 | 754 | at most 751: missed by 3 |
+| Clock network power at TT, slice and top | 4.86 and 6.75 mW | 4.83 and 6.63 mW | at most 4.91 and 6.82 mW: met |
+| Sign-off power (`power_mw`), slice and top | 29.512 and 126.15 mW | 29.493 and 125.95 mW | at most 29.660 and 126.78 mW: met |
+| `make correlation` | passes | passes, the flow nowhere kinder than the sign-off (at most +0.0 ps) | passes: met |
+| Spare groups, slice and top | none | 16 and 8 groups of 21 cells and a tie | as planned: met |
+
+The spares take 352 cells and 39.4 um2 in each slice (0.4 points of its
+row utilization, 56.0% with them and 55.6% without) and 176 cells and
+19.7 um2 in the top. The size figures are compared without them: 111,280
+cells of synthesized logic as placed (SO14). The tree bound is missed. The
+builder pads 15 of the armed map's gates with a buffer each around the
+spare sinks; merging those buffers (build P3) gave 744 buffers but made
+the merged gates' flip-flops up to 11 ps later and the flip-flop skew
+43.9 ps, so it was taken back. The builds and their figures are in
+[runs/runs.rst](runs/runs.rst), section Release 1.4.
+
+## Release 1.4.1
+
+Release 1.4.1 makes the first change of function, ECO 1, as a metal-only
+change on release 1.4's routed layouts: a write of 0 to `CNP_THRESHOLD` is
+stored as 0 and turns congestion notification off, as 0 in `BYTE_THRESHOLD`
+turns off the byte trigger. Release 1.4's RTL and scripts stay as they are;
+the RTL, testbench, model and Interface specification changes are patches
+in [eco/](eco), and `make signoff` rebuilds release 1.4, applies the ECO to
+each level and signs off both the base and the ECO configurations
+(Specification, section Functional ECOs). The Interface specification of
+release 1.4.1 is `doc/interface.rst` with `eco/interface.patch` applied,
+which `make eco-source` writes to `build/eco/src/doc/interface.rst`; it
+gives rule 5 with a threshold of 0 and the update window of a threshold
+write. Release 1.4.1 is commit e4a2aff. Run SO15 ran one `make signoff`
+from a clean clone of d964643, which differs from e4a2aff only in the
+record (`runs/signoff.csv`), at four threads and eight sign-off jobs. It
+rebuilt release 1.4, which gave `SIGNOFF PASS` at both levels again, made
+ECO 1 on both levels, and `make eco-checks` passed on the ECO layouts. The
+ECO configurations passed every check but the record, which lacked the
+figure `timed_endpoints` that the earlier partial record runs had not
+written, and so the top's level check, which reads the ECO slice's verdict,
+failed too. With the figure recorded (e4a2aff), the two ECO sign-offs ran
+again in the same clone and build: `SIGNOFF PASS` on both, 30 checks in the slice and 31 at the top. `make eco-handoff` wrote the ECO
+views after `make signoff`, with a manifest naming e4a2aff, which the clone
+held by then. CI passed at d964643. Releases 1.0 (7dfbad1), 1.0.1 (4e3f539), 1.1 (4f5ab86), 1.2 (9c564f4), 1.3 (2d69d95) and 1.4
+(b5d8034) build from their own commits.
+
+| `ack_slice` | Release 1.4 | ECO 1 |
+|---|---|---|
+| Spares used | | 14: two `NAND3x1`, a `NAND2x1` and a `NOR3x1` of the configuration groups for the threshold's zero test, two `BUFx4`, one to each half slice, and an `OR2x2` and a `NOR2x1` in each bank's update group |
+| Cells added, removed, moved, resized | | 0 (frozen and goals checks) |
+| Nets rerouted | | 36: 14 new, 8 from `cnp_threshold_q`, 8 whose loads moved, and the 6 tie nets of the groups used |
+| Layers whose shapes changed | | M1 to M6, V1 to V5 |
+| Sign-off setup, hold at SS and FF | +43.8 ps, +47.5 and +14.9 ps | +43.5 ps, +47.3 and +14.9 ps |
+| Worst path through the ECO's nets, setup at SS and hold at FF | | +112.6 and +28.8 ps |
+
+| `ack_coalescer` | Release 1.4 | ECO 1 |
+|---|---|---|
+| Spares used | | the tie of register block group 0, on the zero term of `cnp_threshold[0]`'s merge gate |
+| Cells added, removed, moved, resized | | 0 |
+| Nets rerouted | | 2: the zero term's net and the tie net |
+| Layers whose shapes changed | | M1 to M7, V1 to V6 |
+| Sign-off setup, hold at SS and FF | +47.3 ps, +37.7 and +7.7 ps | +47.5 ps, +37.7 and +7.7 ps |
+
+| Clock figure, flat at SS | Release 1.4 | ECO 1 |
+|---|---|---|
+| `clk` insertion | 371.0 ps | 371.0 ps |
+| Flip-flop skew | 33.5 ps | 33.5 ps |
+| `clk_reg` after `clk` | +20.8 ps | +20.8 ps |
+| SRAM leads | 32.9 to 39.5 ps | unchanged (no clock wire moved) |
+
 ## Status
 
-The design is signed off: both levels pass the whole sign-off in run SO10,
-and CI proves both placed netlists equal to the RTL. These items stay open:
+Release 1.4 passes the whole sign-off at both levels (runs SO14 and SO15),
+and ECO 1 passes the whole sign-off of both ECO configurations on the same layouts (run SO15, whose ECO sign-offs ran again at e4a2aff after a figure was added to the record). CI proves both placed netlists equal to the RTL.
+These items stay open:
 
-- The slice's tree has 751 buffers, against the aim of 700 that release
-  1.2 set and missed; the Release 1.2 note gives the cause (pending row
-  `tree_cells`).
-- The remaining hold buffers (2,380 flat) pad mostly the slice's ports
-  (1,224), whose hold budgets of 0 stay as release 1.2 set them, and the
-  data between two stage gates of a bank (368), which hang from different
-  first-level buffers. Hanging each bank's stage gates from one buffer would
-  give those paths their reconvergence credit; it was not tried.
-- The top's scan chains keep their order by location. The order by
-  predicted hold need, learnt on the slice, gained nothing at the top.
-- The timer derives the activity at the output of `clk_reg`'s gate from its
-  clock and enable, 1.5 times the testbench's, so `make clock-power` takes
-  `clk_reg`'s branch as `clk` behind its gate, as every other gated branch.
-- The SRAM clock pins see 52 to 54 ps of slew at SS (37 to 39 ps in release
-  1.2), since each macro's buffer copy is now RVT. No limit covers them.
-- The scan order's model of hop delay and hold was fitted on run SO8's
-  slice and is fixed in `scripts/scan_order.tcl`; it needs fitting again if
-  the cells, tree or margins change.
-- The top's synthesized netlist has 13,491 cells (12,979 in SO8), with the
-  new slice views; the cause of the difference was not studied.
+- The slice's tree has 754 buffers, against release 1.4's bound of 751 and
+  the aim of 700 that release 1.2 set. The builder pads 15 armed map gates
+  around the spare flip-flops; merging those buffers broke the flip-flop
+  skew bound, and no other attempt was made (pending row `tree_cells`).
+- The remaining hold buffers (2,378 flat) pad mostly the slice's input
+  ports (1,127), where an input register stands about 20 ps after the
+  register that the budgets count from and a need of about 15 ps at FF
+  takes two `BUFx4`.
+- ECO 1 changed shapes on every routing layer of each level (M1 to M6 in
+  the slice, M1 to M7 in the top), because the router took the zero test's
+  long nets and the top's rerouted tie net up to them; the route held every
+  other wire. Nets with a non-default rule (the clock trunks) stay ordinary
+  in the ECO's route session and are compared after it, since as special
+  wiring they lose their double spacing.
+- The ECO scripts find the cells they change from the registers around them
+  and check the structure they expect; the top's first script took the
+  merge gate's zero term by pin position, and the sign-off's equivalence,
+  RTL and gate simulation checks failed until it found the term by its
+  fan-in (run record, section Release 1.4.1).
+- The top's scan chains keep their order by location. The timer derives
+  `clk_reg`'s activity at its gate from the gate's clock and enable, so
+  `make clock-power` takes `clk_reg`'s branch as `clk` behind its gate. The
+  SRAM clock pins see 52 to 54 ps of slew at SS; no limit covers them. The
+  scan order's model of hop delay and hold was fitted on run SO8's slice.
 - The locked limits plan 52,000 and 28,000 cells, twice the requirements'
-  26,000 and 14,000. The size check counts 24,551 and 13,491 cells in run
-  SO10 and passes against either figure (pending row `limits_cells`).
-- Slice mutant 92 survives; the Test plan gives the argument that no input
-  can show it at a port. Slice mutant 94 (a lost reset of a bank's address
-  stage) is caught only by the extra testbench `tb/ack_gating_tb.sv`, with a
-  one-cycle reset that the Interface specification does not allow; at a
-  release run (`--release`) the sign-off counts the locked bench alone.
-- The slice state checker runs in the project's own testbench targets
-  (`make tb-checker tb-checker-gates`), not in the sign-off's bench runs,
-  because the sign-off's design check refuses a bind into the design.
-- The top's supply mesh carries extra M7 straps at each slice's middle,
-  where the sign-off feeds the slice as a single load.
-- Both flows time `scan_en` over 6 `clk` cycles at the top, and at the
-  functional period into the slices' gates, an exception of the flow only;
-  the sign-off holds `scan_en` by case analysis. The project's own check
-  (`make check-scan-enable`) times it on the routed levels and passes in run
-  SO10, and the argument rests on the integration rule that `scan_en`
-  changes only at the shift period.
+  26,000 and 14,000 (pending row `limits_cells`).
+- Slice mutant 92 survives and mutant 94 is caught only by the extra
+  testbench; the Test plan gives the argument. ECO 1's test leaves out a
+  descriptor in flight while the threshold changes, marks saturated at 255
+  with a threshold of 0, and a register reset while it is 0.
+- The slice state checker runs in the project's own testbench targets, not
+  in the sign-off's bench runs. Both flows time `scan_en` over 6 `clk`
+  cycles at the top, an exception of the flow only, which `make
+  check-scan-enable` covers. The top's supply mesh carries extra M7 straps
+  at each slice's middle.
 - The SRAM macros have a typical-only timing view and no power model, so
   timing on paths through them, power and IR drop are estimates.
 
 ## Targets and results
 
-Every figure is from run SO10 at commit 2d69d95: the whole sign-off of each
-level, and `make checks` on the routed layouts.
+Every figure is from run SO15 at commit d964643, on the layouts of ECO 1
+(release 1.4.1): the whole sign-off of each ECO configuration, and `make
+eco-checks` on the ECO layouts. Release 1.4's own figures (run SO14) are in
+its release note above.
 
-| Target | Limit | Measured (SO10) |
+| Target | Limit | Measured (SO15, ECO 1) |
 |---|---|---|
-| Core clock 1.125 GHz, setup at SS | 888.9 ps, slack >= 0 | slice +39.8 ps, top +84.3 ps, flat +39.8 ps (estimates where a path touches an SRAM) |
-| Hold at SS and FF | slack >= 0 | slice +14.8 ps, top +10.0 ps, flat +10.0 ps |
+| Core clock 1.125 GHz, setup at SS | 888.9 ps, slack >= 0 | slice +43.5 ps, top +47.5 ps, flat +33.3 ps (estimates where a path touches an SRAM) |
+| Hold at SS and FF | slack >= 0 | slice +14.9 ps, top +7.7 ps, flat +7.7 ps (FF; +37.6 ps at SS) |
 | Register clock, divided, synchronous | 562.5 MHz | `clk_reg` from the divider's clock gate, timed with `clk`, no exception |
 | Modes | func, shift at 100 MHz | both timed at SS, TT and FF |
 | Uncertainty | 25 ps setup, 10 ps hold | as set, sdc check passes |
-| Port budgets | descriptor 360, record 400, AXI 800 ps | sdc and clocks checks pass, port skew 9.3 ps (slice) and 6.9 ps (top) on `clk` |
-| Slice utilization at RTL freeze | 54% | 53.0% of the rows as placed |
+| Port budgets | descriptor 360, record 400, AXI 800 ps | sdc and clocks checks pass, port skew 12.8 ps (slice) and 6.4 ps (top) on `clk` at SS |
+| Slice utilization at RTL freeze | 54% | 53.4% of the rows after global placement, spares included |
 | Plain channels | <= 12 um | 10.0 um |
 | Layers | slices M1-M6, top M7, M8/M9 power | routing check passes at both levels |
-| SLVT share | <= 35% | 1.0% flat |
-| Static IR drop (estimate) | 3% (slice 1%, top 2%) | slice 0.31%, top 0.58% |
-| Insertion delay on `clk` | <= 595 ps | 378.0 ps SS, 237.2 ps FF |
-| Insertion delay on `clk_reg` | <= 714 ps | 405.7 ps SS, 218.8 ps FF |
-| Skew per domain, flat | <= 100 ps | 53.3 ps SS and 41.4 ps FF on `clk` with the SRAM leads (33.6 ps SS over the flip-flops), 5.3 ps SS on `clk_reg` |
-| Hold buffers | < 10% of cell area | 0.54% of cell area flat (2,380 cells) |
-| Cells as placed | about 118,000 | 111,214 of synthesized logic, 130,070 in all |
+| SLVT share | <= 35% | 1.6% flat |
+| Static IR drop (estimate) | 3% (slice 1%, top 2%) | slice 0.31%, top 0.59% |
+| Insertion delay on `clk` | <= 595 ps | 371.0 ps SS, 236.6 ps FF |
+| Insertion delay on `clk_reg` | <= 714 ps | 391.8 ps SS, 210.3 ps FF |
+| Skew per domain, flat | <= 100 ps | 55.5 ps SS and 45.8 ps FF on `clk` with the SRAM leads (33.5 ps SS over the flip-flops), 5.4 ps SS on `clk_reg` |
+| Hold buffers | < 10% of cell area | 0.54% of cell area flat (2,378 cells) |
+| Cells as placed | about 118,000 | 111,280 of synthesized logic, 130,651 in all, 1,584 of them spares (cell classes of run SO14, which ECO 1 keeps) |
 | Throughput, flows spread | 1 per cycle (limit 999 per 1,000) | 1000.0 |
 | Throughput, one bank | 1 per 2 cycles (limit 499 per 1,000) | 499.7 |
 | Latency without contention | <= 15 cycles | 14 (outer slices), 12 (inner) |
 | DRC, LVS | clean | pass at both levels |
 | Coverage, mutants | 90% lines and branches; 85% and 70% | top 99.6% and 99.2%, 100% and 100%; slice 99.4% and 98.5%, 100% and 90% |
-| Clock network power at TT | release 1.3 aims | slice 4.86 mW, top 6.75 mW, flat 26.17 mW |
+| Clock network power at TT | release 1.4 bounds | slice 4.83 mW, top 6.63 mW, flat 25.96 mW |
 
 ## Building
 
@@ -346,11 +450,12 @@ built under `build/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off function checks of both levels, both levels through global placement with equivalence, the slice state checker, the early sign-off of both levels, and the floorplan and scan checks with their bad input |
+| `make ci` | The test command: sign-off function checks of both levels and of ECO 1 on its patched RTL and testbench, both levels through global placement with equivalence, the slice state checker, the early sign-off of both levels, and the floorplan and scan checks with their bad input |
 | `make place` | Both levels to detailed placement, with pictures |
 | `make gds-ack_slice`, then `make gds-ack_coalescer` | Each level to its routed database and GDS |
-| `make signoff` | Every level from RTL to GDS, the whole sign-off of each level, then the project's own checks (`make checks`), `make correlation` and `make clock-power` |
-| `make handoff` | The hand-off views of both levels with a manifest, after `make signoff` |
+| `make signoff` | Every level from RTL to GDS (release 1.4), ECO 1 on both levels, the whole sign-off of the base and the ECO configurations of each level, then the project's own checks, `make correlation` and `make clock-power` on the ECO layouts (`make eco-checks`) |
+| `make handoff`, `make eco-handoff` | The hand-off views of both levels with a manifest, of release 1.4's layouts or of the ECO's, after `make signoff` |
+| `make eco-source`, `make eco-ack_slice`, `make eco-slice-views`, `make eco-ack_coalescer`, `make eco-synth` | ECO 1: the patched copy of the sources, each level's metal-only ECO on its routed layout, the slice's ECO views, and the synthesis of the patched RTL that equivalence takes (Specification, section Functional ECOs) |
 | `make checks`, `make test-checks` | Flat timing, `scan_en` timing, port-group budgets, clock tables, design targets, scan shift and four-state reset; and each of them on a bad input |
 | `make correlation`, `make clock-power` | The flow's final timing against the sign-off's and the flat check's, and the clock network power per level and flat, after `make signoff` |
 | `make readme-picture` | Redraws the picture above from the routed top |
