@@ -60,7 +60,7 @@
       "+test=psn",
       "+test=latency",
       "+test=axi",
-      "+test=regs",
+      "+test=regs,cnp_off",
       "+test=reset_core,reset_pipe,reset_tick",
       "+test=reset_reg",
       "+test=reset_both",

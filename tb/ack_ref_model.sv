@@ -357,8 +357,8 @@ package ack_ref_pkg;
         psn = o.next.expected - 1;
       end
 
-      // ECN marks
-      if (d.ecn) begin
+      // ECN marks, none counted while CNP_THRESHOLD is 0
+      if (d.ecn && e.cnp_threshold != 0) begin
         if (o.next.marks != 8'hff)
           o.next.marks++;
         if (o.next.marks >= e.cnp_threshold) begin

@@ -10,6 +10,7 @@ module ack_flow_update
   input  logic [TICK_W-1:0]       cur_tick,
   input  logic [TICK_W-1:0]       arm_tick,
   input  logic [MARKS_W-1:0]      cnp_threshold,
+  input  logic                    cnp_enable,
   input  logic                    byte_check,
   input  logic [BYTES_W:0]        byte_room,
   output flow_state_t             next_state,
@@ -29,6 +30,7 @@ module ack_flow_update
   logic [BYTES_W:0]   bytes_sum;
   logic [BYTES_W-1:0] unacked_sum;
   logic               bytes_hit;
+  logic               counted;
   logic [MARKS_W-1:0] marks_inc;
   logic               cnp;
   logic               send_ack;
@@ -53,9 +55,11 @@ module ack_flow_update
   assign bytes_hit = byte_check && $signed({1'b0, state.unacked}) >= $signed(byte_room);
 
   // Count ECN marks. The compare is >= so that a threshold lowered below the
-  // running count still sends a CNP on the next mark.
+  // running count still sends a CNP on the next mark. While the threshold is
+  // 0 a mark is not counted, and marks holds its value.
+  assign counted = arrival.ecn && cnp_enable;
   assign marks_inc = (&state.marks) ? state.marks : state.marks + 1'b1;
-  assign cnp = descriptor && arrival.ecn && marks_inc >= cnp_threshold;
+  assign cnp = descriptor && counted && marks_inc >= cnp_threshold;
 
   // decide the response
   always_comb begin
@@ -87,7 +91,7 @@ module ack_flow_update
         next_state.nak_sent = 1'b0;
       end else if (send_nak)
         next_state.nak_sent = 1'b1;
-      if (arrival.ecn)
+      if (counted)
         next_state.marks = cnp ? '0 : marks_inc;
     end
 

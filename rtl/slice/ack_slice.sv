@@ -49,6 +49,7 @@ module ack_slice
   logic [TICK_W-1:0]                   ack_delay_q;
   logic [MARKS_W-1:0]                  cnp_threshold_q;
   logic [BYTES_W-1:0]                  byte_threshold_q;
+  logic                                cnp_enable;
 
   logic                                fill_active;
   logic [ENTRY_W-1:0]                  fill_index;
@@ -123,6 +124,10 @@ module ack_slice
     end
   end
 
+  // A threshold of 0 turns congestion notification off. The test is made
+  // once here, so that each bank only gates its compare with it.
+  assign cnp_enable = cnp_threshold_q != '0;
+
   // steer each descriptor to its bank queue
   assign arrival.ack_req = desc_q.ack_req;
   assign arrival.ecn = desc_q.ecn;
@@ -166,6 +171,7 @@ module ack_slice
       .cur_tick       (cur_tick),
       .arm_tick       (arm_tick),
       .cnp_threshold  (cnp_threshold_q),
+      .cnp_enable     (cnp_enable),
       .byte_threshold (byte_threshold_q),
       .map_rd_entry   (map_rd_entry[b]),
       .map_rd_armed   (map_rd_armed[b]),

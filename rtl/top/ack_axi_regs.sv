@@ -152,7 +152,7 @@ module ack_axi_regs
     );
   end
 
-  // store the clamped values
+  // store the written values, ACK_DELAY clamped
   always_ff @(posedge config_clk[0]) begin
     if (!s_axi_aresetn)
       tick_period <= TICK_PERIOD_DEFAULT;
@@ -171,7 +171,7 @@ module ack_axi_regs
     if (!s_axi_aresetn)
       cnp_threshold <= CNP_THRESHOLD_DEFAULT;
     else
-      cnp_threshold <= (cnp_threshold_merged == '0) ? MARKS_W'(1) : cnp_threshold_merged;
+      cnp_threshold <= cnp_threshold_merged;
   end
 
   always_ff @(posedge config_clk[3]) begin
