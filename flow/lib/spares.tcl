@@ -55,10 +55,14 @@ proc unit_centroids {block pattern parts} {
 proc add_spare_group {block name point clock_net scan_en_net} {
   global spare_masters
   lassign $point x y
-  set rows [lsort -integer -index 0 [lmap row [$block getRows] {
+  # Take the nearest rows that run under the point, since rows are cut at macro halos
+  set rows {}
+  foreach row [$block getRows] {
     set box [$row getBBox]
-    list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}] [$box yMin] [$row getSite]
-  }]]
+    if {[$box xMin] > $x || [$box xMax] < $x} continue
+    lappend rows [list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}] [$box yMin] [$row getSite]]
+  }
+  set rows [lsort -integer -index 0 $rows]
   set row_y [lsort -integer [lmap row [lrange $rows 0 2] { lindex $row 1 }]]
   set db [ord::get_db]
 
@@ -114,6 +118,29 @@ proc add_spare_group {block name point clock_net scan_en_net} {
   return $insts
 }
 
+# Move a point that falls on a macro or its halo to the nearest side outside it, with
+# room for half a group. The wheel's registers straddle its macro, so their centroid can
+# lie on it.
+proc outside_macros {block point} {
+  lassign $point x y
+  set margin [expr {4 * [$block getDefUnits]}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x_min [expr {[$box xMin] - $margin}]
+    set x_max [expr {[$box xMax] + $margin}]
+    set y_min [expr {[$box yMin] - $margin}]
+    set y_max [expr {[$box yMax] + $margin}]
+    if {$x <= $x_min || $x >= $x_max || $y <= $y_min || $y >= $y_max} continue
+    set moves [lsort -integer -index 0 [list \
+      [list [expr {$x - $x_min}] $x_min $y] [list [expr {$x_max - $x}] $x_max $y] \
+      [list [expr {$y - $y_min}] $x $y_min] [list [expr {$y_max - $y}] $x $y_max]]]
+    lassign [lindex $moves 0] distance x y
+    puts "spares: point moved [format %.2f [expr {double($distance) / [$block getDefUnits]}]] um off [$inst getName]"
+  }
+  return [list $x $y]
+}
+
 # Create every group of a level. Each unit is {name pattern groups}.
 proc add_spare_groups {units clock_net scan_en_net} {
   set block [ord::get_db_block]
@@ -123,6 +150,7 @@ proc add_spare_groups {units clock_net scan_en_net} {
     lassign $unit unit pattern parts
     set index 0
     foreach point [unit_centroids $block $pattern $parts] {
+      set point [outside_macros $block $point]
       set name spare_${unit}_$index
       add_spare_group $block $name $point $clock_net $scan_en_net
       puts $channel "$name $unit $point"
