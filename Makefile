@@ -9,7 +9,6 @@ include flow/clock_tree.mk
 include scripts/checks.mk
 include scripts/clock_power.mk
 include flow/handoff.mk
-include eco/eco.mk
 include tb/tb.mk
 include tb/duty/duty.mk
 -include model/model.mk
@@ -24,26 +23,38 @@ LEVELS := ack_slice ack_coalescer
 .PHONY: place
 place: place-ack_slice place-ack_coalescer picture-ack_slice picture-ack_coalescer
 
+# Sign-off configurations: each level at 1.25 GHz and at 1.125 GHz, on one layout
+GRADE_CONFIGS := ack_slice_1250mhz ack_coalescer_1250mhz ack_slice ack_coalescer
+config_level = $(patsubst %_1250mhz,%,$(1))
+
 # Function checks of the sign-off on RTL and testbench
 .PHONY: function-%
 function-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/$*.function
 
-# Constraint and tap checks of the sign-off on the placed layout
-.PHONY: early-%
-early-%: build/%/3_1_gplace.odb
-	$(SIGNOFF) run signoff/$*.toml --early build/$*/3_1_gplace.def -j $(SIGNOFF_JOBS)
+# Lock check of a configuration alone
+.PHONY: lock-%
+lock-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock --out build/signoff/$*.lock
 
-# Continuous integration. The function checks and the layouts run side by side,
-# each at its own pinned thread count.
+# Constraint and tap checks of the sign-off on the placed layout, for each configuration
+define early_config
+.PHONY: early-$(1)
+early-$(1): build/$(2)/3_1_gplace.odb
+	$$(SIGNOFF) run signoff/$(1).toml --early build/$(2)/3_1_gplace.def -j $$(SIGNOFF_JOBS) --out build/signoff/$(1).early
+endef
+$(foreach config,$(GRADE_CONFIGS),$(eval $(call early_config,$(config),$(call config_level,$(config)))))
+
+# Continuous integration. The function checks run once, on the 1.25 GHz configurations, whose
+# bench clock is the faster; the layouts run beside them, each at its own pinned thread count.
 .PHONY: ci ci-layout
 ci:
-	@echo "ci: function checks of both levels and of ECO 1, and both levels through global placement with equivalence"
-	$(MAKE) eco-source
-	$(MAKE) -j 5 function-ack_slice function-ack_coalescer eco-function-ack_slice eco-function-ack_coalescer ci-layout
+	@echo "ci: lock check of every configuration, function checks of both levels, and both levels through global placement with equivalence"
+	$(MAKE) -j 5 lock-ack_slice lock-ack_coalescer function-ack_slice_1250mhz function-ack_coalescer_1250mhz ci-layout
 	@echo "ci: slice state checker on the RTL and on the top's netlist, and on planted faults"
 	$(MAKE) tb-checker tb-checker-gates test-tb-checker
-	@echo "ci: early sign-off of both levels"
+	@echo "ci: early sign-off of both levels at both speed grades"
+	$(MAKE) -j 2 early-ack_slice_1250mhz early-ack_coalescer_1250mhz
 	$(MAKE) -j 2 early-ack_slice early-ack_coalescer
 	@echo "ci: floorplan and scan targets"
 	$(MAKE) check-floorplan-ack_slice check-floorplan-ack_coalescer test-check-floorplan test-correlation
@@ -58,21 +69,23 @@ ci-layout:
 	done
 	@echo "ci: both levels placed, constrained and proved equal to the RTL"
 
-# Whole sign-off: release 1.4's layouts and ECO 1 on them, the sign-off of the base and the ECO
-# configurations at both levels, then the own checks on the ECO layouts and the flow's
-# correlation with sign-off there. Like the hand-off, it writes only under build/, so that a
-# release run leaves the checkout clean. The top is made in a second make call, which then
-# takes its slice views from the routed slice. Every part runs, and the target fails if any
-# failed.
+# Whole sign-off: one layout per level, built at 800 ps, signed off at 1.25 GHz and at
+# 1.125 GHz, then the own checks, the flow's correlation with sign-off and the clock network
+# power at 1.25 GHz, and the flat timing again at 1.125 GHz. Like the hand-off, it writes only
+# under build/, so that a release run leaves the checkout clean. The top is made in a second
+# make call, which then takes its slice views from the routed slice. Every part runs, and the
+# target fails if any failed.
+FINAL_STAGES = SLICE_STAGE=6_final TOP_STAGE=6_final
 .PHONY: signoff
 signoff:
 	$(MAKE) gds-ack_slice
 	$(MAKE) slice-views gds-ack_coalescer
-	$(MAKE) eco-source eco-ack_slice eco-slice-views eco-synth eco-ack_coalescer
 	@status=0; \
-	$(SIGNOFF) run signoff/ack_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(SIGNOFF) run signoff/ack_coalescer.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(SIGNOFF) run signoff/ack_slice_eco1.toml -j $(SIGNOFF_JOBS) --out $(ECO_ROOT)/signoff/ack_slice || status=1; \
-	$(SIGNOFF) run signoff/ack_coalescer_eco1.toml -j $(SIGNOFF_JOBS) --out $(ECO_ROOT)/signoff/ack_coalescer || status=1; \
-	$(MAKE) eco-checks || status=1; \
+	for config in $(GRADE_CONFIGS); do \
+	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_JOBS) || status=1; \
+	done; \
+	$(MAKE) checks $(FINAL_STAGES) || status=1; \
+	$(MAKE) correlation $(FINAL_STAGES) || status=1; \
+	$(MAKE) clock-power test-clock-power $(FINAL_STAGES) || status=1; \
+	$(MAKE) check-flat-1125 $(FINAL_STAGES) || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: some part failed"; fi; exit $$status

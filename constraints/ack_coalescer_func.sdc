@@ -3,7 +3,13 @@
 source /opt/signoff/sdc.tcl
 
 # Clocks
-set clk_period 888.9
+# The grade's period comes from the mode's CLK_PERIOD_PS, 888.9 ps at 1.125 GHz and 800 ps at
+# 1.25 GHz. The layout is built at 800 ps, which serves both grades.
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+  set clk_period $::env(CLK_PERIOD_PS)
+} else {
+  set clk_period 800.0
+}
 create_clock -name clk -period $clk_period [get_ports clk]
 
 # clk_reg is clk behind the divider's clock gate, which passes every second rising edge and

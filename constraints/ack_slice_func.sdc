@@ -1,7 +1,14 @@
 # ack_slice functional mode
 
 # Core clock
-create_clock -name clk -period 888.9 [get_ports clk]
+# The grade's period comes from the mode's CLK_PERIOD_PS, 888.9 ps at 1.125 GHz and 800 ps at
+# 1.25 GHz. The layout is built at 800 ps, which serves both grades.
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+  set clk_period $::env(CLK_PERIOD_PS)
+} else {
+  set clk_period 800.0
+}
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 

@@ -18,8 +18,8 @@ HANDOFF_REPORTS ?= $(addprefix $(HANDOFF_CHECKS)/,$(foreach session,$(FLAT_SESSI
     budgets_$(session).rows budgets_$(session).budgets.rpt) \
   $(foreach session,$(CLOCK_SESSIONS),clocks_$(session).rows clocks_$(session).table.rpt) targets.rows)
 
-# Sign-off records whose input hashes the hand-off must match
-HANDOFF_SIGNOFF ?= $(BUILD_ROOT)/signoff/ack_slice/report.json $(BUILD_ROOT)/signoff/ack_coalescer/report.json
+# Sign-off records of both grades, whose input hashes the hand-off must match
+HANDOFF_SIGNOFF ?= $(foreach config,ack_slice_1250mhz ack_coalescer_1250mhz ack_slice ack_coalescer,$(BUILD_ROOT)/signoff/$(config)/report.json)
 
 # Files taken as they are, as SOURCE,DESTINATION,STAGE
 SLICE_VIEW_COPIES := $(SLICE_VIEWS)/ack_slice.lef,$(HANDOFF_SLICE)/ack_slice.lef,views_SS \
@@ -40,8 +40,7 @@ HANDOFF_WRITTEN := $(HANDOFF_TOP)/ack_coalescer.lef,handoff_SS \
 handoff_comma := ,
 handoff_field = $(word $(2),$(subst $(handoff_comma), ,$(1)))
 HANDOFF_FILES := $(foreach item,$(HANDOFF_COPIES),$(call handoff_field,$(item),2)) $(foreach item,$(HANDOFF_WRITTEN),$(call handoff_field,$(item),1))
-# The top's stamps compared with the present slice views and top inputs. An ECO's top keeps
-# release 1.4's synthesis and floorplan with new slice views, so its hand-off compares none.
+# The top's stamps compared with the present slice views and top inputs
 HANDOFF_STAMP_STAGES ?= synth floorplan
 HANDOFF_INPUTS := $(foreach level,ack_slice ack_coalescer,$(addprefix $(BUILD_ROOT)/$(level)/6_final.,odb def gds v)) \
   $(foreach item,$(HANDOFF_COPIES),$(call handoff_field,$(item),1)) $(HANDOFF_SIGNOFF) \

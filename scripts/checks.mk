@@ -134,19 +134,22 @@ check-reset: $(CHECKS_DIR)/cells/kit_cells.v
 checks:
 	$(MAKE) -k check-flat check-scan-enable check-budgets check-clocks check-targets check-scan check-reset
 
+# Flat setup and hold at the 1.125 GHz grade on the same layouts, in a folder of its own
+.PHONY: check-flat-1125
+check-flat-1125:
+	env CLK_PERIOD_PS=888.9 $(MAKE) check-flat CHECK_VIEWS=$(CHECK_VIEWS)_1125mhz
+
 # Each check on a bad input, which it must fail
 TEST_DIR := $(CHECKS_DIR)/tests
 test-checks: check-views $(CHECKS_DIR)/cells/kit_cells.v
 	@rm -rf $(TEST_DIR) && mkdir -p $(TEST_DIR)
 	@echo "test-checks: flat timing against a 400 ps clock"
-	@sed 's/^set clk_period 888.9$$/set clk_period 400/' constraints/ack_coalescer_func.sdc > $(TEST_DIR)/fast_clock.sdc
-	@grep -q '^set clk_period 400$$' $(TEST_DIR)/fast_clock.sdc
-	@$(call expect_failure,flat_timing,$(TEST_DIR)/flat.log,^setup_wns_ps .* FAIL$$,env $(CHECK_ENV) FLAT_REPORT=timing \
-	  FLAT_MODE=func FLAT_CORNER=SS FLAT_SDC=$(TEST_DIR)/fast_clock.sdc FLAT_RESULTS=$(TEST_DIR)/flat.rows \
+	@$(call expect_failure,flat_timing,$(TEST_DIR)/flat.log,^setup_wns_ps .* FAIL$$,env $(CHECK_ENV) CLK_PERIOD_PS=400 \
+	  FLAT_REPORT=timing FLAT_MODE=func FLAT_CORNER=SS FLAT_RESULTS=$(TEST_DIR)/flat.rows \
 	  $(PNR_RUN) scripts/flat_timing.tcl)
 	@echo "test-checks: port-group budgets against a 400 ps clock"
-	@$(call expect_failure,flat_budgets,$(TEST_DIR)/budgets.log,^desc_in_share .* FAIL$$,env $(CHECK_ENV) FLAT_REPORT=budgets \
-	  FLAT_MODE=func FLAT_CORNER=SS FLAT_SDC=$(TEST_DIR)/fast_clock.sdc FLAT_RESULTS=$(TEST_DIR)/budgets.rows \
+	@$(call expect_failure,flat_budgets,$(TEST_DIR)/budgets.log,^desc_in_share .* FAIL$$,env $(CHECK_ENV) CLK_PERIOD_PS=400 \
+	  FLAT_REPORT=budgets FLAT_MODE=func FLAT_CORNER=SS FLAT_RESULTS=$(TEST_DIR)/budgets.rows \
 	  $(PNR_RUN) scripts/flat_timing.tcl)
 	@echo "test-checks: scan_en against a shift period of 1 ns"
 	@sed 's/^set clk_period 10000$$/set clk_period 1000/' constraints/ack_coalescer_shift.sdc > $(TEST_DIR)/fast_shift.sdc
@@ -155,10 +158,8 @@ test-checks: check-views $(CHECKS_DIR)/cells/kit_cells.v
 	  FLAT_REPORT=scan_enable FLAT_MODE=shift FLAT_CORNER=SS FLAT_SDC=$(TEST_DIR)/fast_shift.sdc \
 	  FLAT_RESULTS=$(TEST_DIR)/scan_enable.rows $(PNR_RUN) scripts/flat_timing.tcl)
 	@echo "test-checks: slice port groups against a 400 ps clock"
-	@sed 's/-period 888.9 /-period 400 /' constraints/ack_slice_func.sdc > $(TEST_DIR)/slice_fast_clock.sdc
-	@grep -q -- '-period 400 ' $(TEST_DIR)/slice_fast_clock.sdc
 	@$(call expect_failure,slice_ports,$(TEST_DIR)/slice_ports.log,^cfg_in .* FAIL$$,env $(CHECK_ENV) MACRO_LIBS="$(SRAM_LIBS)" \
-	  FLAT_MODE=func FLAT_CORNER=SS FLAT_SDC=$(TEST_DIR)/slice_fast_clock.sdc FLAT_RESULTS=$(TEST_DIR)/slice_ports.rows \
+	  CLK_PERIOD_PS=400 FLAT_MODE=func FLAT_CORNER=SS FLAT_RESULTS=$(TEST_DIR)/slice_ports.rows \
 	  $(PNR_RUN) scripts/slice_ports.tcl)
 	@echo "test-checks: flat timing without parasitics"
 	@mkdir -p $(TEST_DIR)/no_parasitics
@@ -216,7 +217,7 @@ test-correlation:
 	@mkdir -p $(TEST_DIR)
 	@$(call expect_failure,correlation,$(TEST_DIR)/correlation.log,ack_coalescer +func +hold +FF .*flow kinder,\
 	  python3 scripts/correlation.py --build tests/cases/correlation/build --views tests/cases/correlation/views \
-	  --run test --out $(TEST_DIR)/correlation)
+	  --grade '' --run test --out $(TEST_DIR)/correlation)
 
 # Budget and clock tables of the Integration notes, from the flat checks of the final layouts
 DOC_RUN ?= local

@@ -1,12 +1,12 @@
 # Clock network power
 # Include after scripts/checks.mk.
 
-# Activity of the testbench's workload run, as the sign-off's power check writes it in a
+# Activity of the testbench's workload run at 1.25 GHz, as the sign-off's power check writes it in a
 # whole run (make signoff). Between whole runs, make it for each level, one run at a time, with
 #   env -u LIBS signoff run signoff/LEVEL.toml --only power -j 4 --out build/signoff/LEVEL.power
 # and give SLICE_ACTIVITY and TOP_ACTIVITY as build/signoff/LEVEL.power/activity/activity.tcl.
-SLICE_ACTIVITY ?= $(BUILD_ROOT)/signoff/ack_slice/activity/activity.tcl
-TOP_ACTIVITY ?= $(BUILD_ROOT)/signoff/ack_coalescer/activity/activity.tcl
+SLICE_ACTIVITY ?= $(BUILD_ROOT)/signoff/ack_slice_1250mhz/activity/activity.tcl
+TOP_ACTIVITY ?= $(BUILD_ROOT)/signoff/ack_coalescer_1250mhz/activity/activity.tcl
 SLICE_TT_LIB ?= $(BUILD_ROOT)/ack_slice/views/ack_slice_TT.lib
 POWER_LEVELS := ack_slice ack_coalescer flat
 POWER_ENV = $(CHECK_ENV) SLICE_ACTIVITY=$(SLICE_ACTIVITY) TOP_ACTIVITY=$(TOP_ACTIVITY) SLICE_LIB=$(SLICE_TT_LIB)

@@ -72,6 +72,7 @@ def main():
     parser.add_argument("--run", default="local")
     parser.add_argument("--out", required=True)
     parser.add_argument("--gap", type=float, default=5.0)
+    parser.add_argument("--grade", default="_1250mhz", help="suffix of the sign-off configurations to compare with")
     args = parser.parse_args()
     build = pathlib.Path(args.build)
     views = pathlib.Path(args.views)
@@ -79,7 +80,7 @@ def main():
     # Gather the figures of each level, mode and check
     rows = []
     for level in LEVELS:
-        signoff = read_signoff(build / "signoff" / level / "report.json")
+        signoff = read_signoff(build / "signoff" / f"{level}{args.grade}" / "report.json")
         for mode in MODES:
             flow = read_flow(build, level, mode)
             for check, corner in CHECKS:

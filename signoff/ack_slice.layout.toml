@@ -1,19 +1,9 @@
-include = "signoff/ack_slice.limits.toml"
-name = "ack_slice-eco1"
-design = "build/eco/ack_slice.json"
+# ack_slice layout, budgets and benches, the same at both speed grades
 
 [files]
-synth = "build/eco/ack_slice/1_synth.v"
-def = "build/eco/ack_slice/6_final.def"
-gds = "build/eco/ack_slice/6_final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/ack_slice_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/ack_slice_shift.sdc"]
+synth = "build/ack_slice/1_synth.v"
+def = "build/ack_slice/6_final.def"
+gds = "build/ack_slice/6_final.gds"
 
 # Slice port budgets, against the mean clock arrival at the port registers.
 # The first entry of each mode is the loosest; the groups tighten it.
@@ -23,7 +13,6 @@ modes = ["func"]
 input_ns = [0.0, 0.32]
 output_ns = [0.0, 0.17]
 
-[[timing.port]]
 [[timing.port]]
 name = ["desc_credit*", "desc_open"]
 modes = ["func"]
@@ -96,11 +85,11 @@ model = ["tb/models/fakeram7_256x32.v"]
 
 [[extra_bench]]
 top = "ack_gating_tb"
-files = ["build/eco/src/rtl/top/ack_top_pkg.sv", "build/eco/src/rtl/top/ack_station.sv", "build/eco/src/rtl/top/ack_gated_station.sv", "build/eco/src/rtl/top/ack_desc_input.sv",
-         "build/eco/src/rtl/top/ack_dispatcher.sv", "build/eco/src/rtl/top/ack_event_buffer.sv", "build/eco/src/rtl/top/ack_event_arbiter.sv",
-         "build/eco/src/rtl/top/ack_record_counters.sv", "build/eco/src/rtl/top/ack_axi_regs.sv", "build/eco/src/rtl/top/ack_tick_gen.sv",
-         "build/eco/src/rtl/top/ack_clock_divider.sv", "build/eco/src/rtl/top/ack_coalescer.sv", "tb/models/fakeram_256x64.v",
-         "tb/models/fakeram7_256x32.v", "build/eco/src/tb/ack_ref_model.sv", "build/eco/src/tb/ack_gating_tb.sv"]
+files = ["rtl/top/ack_top_pkg.sv", "rtl/top/ack_station.sv", "rtl/top/ack_gated_station.sv", "rtl/top/ack_desc_input.sv",
+         "rtl/top/ack_dispatcher.sv", "rtl/top/ack_event_buffer.sv", "rtl/top/ack_event_arbiter.sv",
+         "rtl/top/ack_record_counters.sv", "rtl/top/ack_axi_regs.sv", "rtl/top/ack_tick_gen.sv",
+         "rtl/top/ack_clock_divider.sv", "rtl/top/ack_coalescer.sv", "tb/models/fakeram_256x64.v",
+         "tb/models/fakeram7_256x32.v", "tb/ack_ref_model.sv", "tb/ack_gating_tb.sv"]
 plusargs = ["+test=pulse"]
 
 [[inserted]]
@@ -108,31 +97,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
-
-# ECO 1 is a metal-only change on release 1.4's routed layout
-[frozen]
-start = "build/ack_slice/6_final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "ECO 1 moves connections onto spare cells placed in release 1.4, and routes only the changed nets"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# The nets that the ECO script lists for routing
-[[goal]]
-figure = "nets_rerouted"
-min = 36
-max = 36

@@ -1,0 +1,30 @@
+kind = "block"
+kit = "asap7"
+cells = 52000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power.macro_mw]
+fakeram_256x64 = 5.0
+fakeram7_256x32 = 3.0
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.8
+uncertainty_ns = [0.010, 0.025]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.025]
+
+[[goal]]
+figure = "die_area_um2"
+max = 13400.0
