@@ -9,10 +9,11 @@ load_stage 3_1_gplace
 # Legalize and improve
 adopt_free_cells
 detailed_placement
+source flow/lib/spares.tcl
+hold_spare_groups
 improve_placement
 optimize_mirroring
 check_placement -verbose
-source flow/lib/spares.tcl
 report_spare_groups $::env(BUILD_DIR)/reports/3_place.spares.rpt 5.0
 
 # Spine utilization: cells whose centre lies in the spine over the spine's rows

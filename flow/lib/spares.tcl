@@ -141,6 +141,20 @@ proc outside_macros {block point} {
   return [list $x $y]
 }
 
+# Hold every spare cell where legalization put it. Placement improvement would otherwise
+# pull the groups apart, because their cells connect to little but their tie and the scan
+# chain: at 800 ps it took one slice group from 2.3 to 7.4 um off its point.
+proc hold_spare_groups {} {
+  set held 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    $inst setPlacementStatus FIRM
+    incr held
+  }
+  if {!$held} { error "spares: no spare cells to hold" }
+  puts "spares: $held spare cells held in place"
+}
+
 # Create every group of a level. Each unit is {name pattern groups}.
 proc add_spare_groups {units clock_net scan_en_net} {
   set block [ord::get_db_block]
