@@ -188,6 +188,16 @@ dict for {bank gates} $stage_gates {
     lappend moved [format "%s (%.1f ps from the mean)" [$gate getName] [expr {$arrival / 2.0 - $mean}]]
   }
   puts "clock: bank $bank stage gates on [$net getName], moved [llength $moved]: [join $moved {, }]"
+
+  # Give the net the tree's strongest leaf driver. The tree sized it for the gates that it had,
+  # and a BUFx4 left with four gates made bank 0's stage flip-flops 25 ps later than the other
+  # banks' at 800 ps.
+  set driver [[$net getFirstOutput] getInst]
+  set master [[$driver getMaster] getName]
+  if {[regexp {^BUFx(2|3|4|4f|5|6f|8)_ASAP7_75t_} $master]} {
+    replace_cell [$driver getName] BUFx12f_ASAP7_75t_L
+    puts "clock: bank $bank stage gate driver [$driver getName] resized from $master to BUFx12f_ASAP7_75t_L"
+  }
 }
 estimate_parasitics -placement
 
