@@ -98,9 +98,9 @@ set register_clock_offset 15
 # held on the mean of both corners.
 set register_balance_corners {slow fast}
 
-# The flow leaves scan_en free and gives its paths 6 clk cycles (5.3 ns), so that its tree
-# across the die stays bounded. The specification holds scan_en low in functional mode, and
-# it changes only in shift mode, whose clock period is 10 ns, so the 5.3 ns bound is the
+# The flow leaves scan_en free and gives its paths 6 clk cycles (4.8 ns at 800 ps), so that its
+# tree across the die stays bounded. The specification holds scan_en low in functional mode,
+# and it changes only in shift mode, whose clock period is 10 ns, so the 4.8 ns bound is the
 # tighter one. Sign-off holds scan_en by case analysis in both modes.
 set scan_enable_cycles 6
 

@@ -38,6 +38,12 @@ set m6_offset 1.6
 # Placement
 set place_density 0.62
 
+# The flow leaves scan_en free and gives its paths 6 clk cycles (4.8 ns at 800 ps), as the top
+# does. A single cycle asked the scan_en tree to reach every enable, the SRAM clock gates
+# beside the macros too, within 325 ps of its 450 ps input budget, which it needs only at the
+# 10 ns shift period. Sign-off holds scan_en by case analysis in both modes.
+set scan_enable_cycles 6
+
 # Clock tree. LVT buffers and wires on M5 and M6 keep the insertion delay within the slice's budget.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
   BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
