@@ -35,37 +35,42 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Budgets come from the flat timing of the routed levels: the top-side share
-# of each group's worst path plus 50 ps for setup, and its earliest arrival or
-# hold need less 20 ps for hold, in steps of 10 ps and never above 0. A hold
-# budget above 0 would hold only in this mode, since shift mode times the
-# same ports with 0.
+# Budgets come from the flat timing of the routed levels at 800 ps: the top-side
+# share of each group's worst path plus 50 ps for setup, rounded up to 10 ps, and
+# no more than leaves the slice's own worst path through the group its slack. The
+# event link's valid and data leave through different paths on both sides, so each
+# has its own budget. For hold, the earliest arrival or hold need less 20 ps, in
+# steps of 10 ps and never above 0. A hold budget above 0 would hold only in this
+# mode, since shift mode times the same ports with 0.
 
 # Descriptor link
 set desc_in [get_ports {desc_valid desc_data[*]}]
 set desc_out [get_ports {desc_credit[*] desc_open}]
-set_input_delay {*}$outside -max 320 $desc_in
+set_input_delay {*}$outside -max 280 $desc_in
 set_input_delay {*}$outside -min 0 $desc_in
-set_output_delay {*}$outside -max 170 $desc_out
+set_output_delay {*}$outside -max 180 $desc_out
 set_output_delay {*}$outside -min -30 $desc_out
 
 # Event link
 set evt_in [get_ports evt_credit]
-set evt_out [get_ports {evt_valid evt_data[*]}]
-set_input_delay {*}$outside -max 410 $evt_in
+set evt_valid_out [get_ports evt_valid]
+set evt_data_out [get_ports {evt_data[*]}]
+set_input_delay {*}$outside -max 450 $evt_in
 set_input_delay {*}$outside -min 0 $evt_in
-set_output_delay {*}$outside -max 270 $evt_out
-set_output_delay {*}$outside -min -40 $evt_out
+set_output_delay {*}$outside -max 410 $evt_valid_out
+set_output_delay {*}$outside -min -40 $evt_valid_out
+set_output_delay {*}$outside -max 220 $evt_data_out
+set_output_delay {*}$outside -min -40 $evt_data_out
 
 # Configuration
 set cfg_in [get_ports {cfg_ack_delay[*] cfg_cnp_threshold[*] cfg_byte_threshold[*]}]
-set_input_delay {*}$outside -max 430 $cfg_in
+set_input_delay {*}$outside -max 330 $cfg_in
 set_input_delay {*}$outside -min 0 $cfg_in
 
 # Tick and reset
-set_input_delay {*}$outside -max 370 [get_ports tick]
+set_input_delay {*}$outside -max 310 [get_ports tick]
 set_input_delay {*}$outside -min 0 [get_ports tick]
-set_input_delay {*}$outside -max 360 [get_ports rst_n]
+set_input_delay {*}$outside -max 340 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Scan, which has no path in this mode because scan_en is held low. The hold

@@ -345,7 +345,7 @@ if {$report eq "budgets"} {
   if {$mode eq "func"} {
     set groups {
       desc_in {desc_valid desc_data[*]} desc_out {desc_credit[*] desc_open}
-      evt_in {evt_credit} evt_out {evt_valid evt_data[*]}
+      evt_in {evt_credit} evt_valid_out {evt_valid} evt_data_out {evt_data[*]}
       cfg_in {cfg_ack_delay[*] cfg_cnp_threshold[*] cfg_byte_threshold[*]}
       tick_in {tick} rst_n_in {rst_n}
     }

@@ -10,38 +10,43 @@ gds = "build/ack_slice/6_final.gds"
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.32]
-output_ns = [0.0, 0.17]
+input_ns = [0.0, 0.28]
+output_ns = [0.0, 0.18]
 
 [[timing.port]]
 name = ["desc_credit*", "desc_open"]
 modes = ["func"]
-output_ns = [-0.03, 0.17]
+output_ns = [-0.03, 0.18]
 
 [[timing.port]]
 name = ["evt_credit"]
 modes = ["func"]
-input_ns = [0.0, 0.41]
+input_ns = [0.0, 0.45]
 
 [[timing.port]]
-name = ["evt_valid", "evt_data*"]
+name = ["evt_valid"]
 modes = ["func"]
-output_ns = [-0.04, 0.27]
+output_ns = [-0.04, 0.41]
+
+[[timing.port]]
+name = ["evt_data*"]
+modes = ["func"]
+output_ns = [-0.04, 0.22]
 
 [[timing.port]]
 name = ["cfg_*"]
 modes = ["func"]
-input_ns = [0.0, 0.43]
+input_ns = [0.0, 0.33]
 
 [[timing.port]]
 name = ["tick"]
 modes = ["func"]
-input_ns = [0.0, 0.37]
+input_ns = [0.0, 0.31]
 
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.36]
+input_ns = [0.0, 0.34]
 
 [[timing.port]]
 name = ["scan_*"]
