@@ -276,3 +276,33 @@ sram-clocks:
 	@env $(ack_slice_ENV) SRAM_STAGE=$(SLICE_STAGE) $(PNR_RUN) scripts/sram_clocks.tcl > $(CHECKS_DIR)/sram_clocks.log 2>&1 || \
 	  { grep '^Error' $(CHECKS_DIR)/sram_clocks.log; echo "sram-clocks: failed, see $(CHECKS_DIR)/sram_clocks.log"; exit 1; }
 	@sed -n '/^macro /,/^sram_clocks:/p' $(CHECKS_DIR)/sram_clocks.log | tee $(CHECKS_DIR)/sram_clocks.txt
+
+# Failing setup endpoints of each level by path class, in functional mode at SS. The top reads the
+# slice views beside the databases, so that they match its layout. PATH_MARGIN=N takes in the
+# endpoints under N ps instead, for a stage that has none failing.
+PATH_STAGE ?= 4_cts
+PATH_BUILD ?= $(BUILD_ROOT)
+PATH_LEVELS ?= ack_slice ack_coalescer
+PATH_VIEWS ?= $(PATH_BUILD)/ack_slice/views
+PATH_MARGIN ?= 0
+PATH_DIR := $(CHECKS_DIR)/path_classes
+.PHONY: path-classes test-path-classes
+path-classes:
+	@mkdir -p $(PATH_DIR)
+	@for level in $(PATH_LEVELS); do \
+	  database=$(PATH_BUILD)/$$level/$(PATH_STAGE).odb; log=$(PATH_DIR)/$$level.$(PATH_STAGE).log; \
+	  if [ $$level = ack_slice ]; then macro_libs="$(ack_slice_MACRO_LIBS)"; macro_lefs="$(ack_slice_MACRO_LEFS)"; \
+	  else macro_libs=$(abspath $(PATH_VIEWS)/ack_slice_SS.lib); macro_lefs=$(abspath $(PATH_VIEWS)/ack_slice.lef); fi; \
+	  echo "path-classes: $$level from $$database"; \
+	  env LEVEL=$$level BUILD_DIR=$(PATH_DIR)/$$level MACRO_LIBS="$$macro_libs" MACRO_LEFS="$$macro_lefs" \
+	    PATH_DB=$$database PATH_MARGIN=$(PATH_MARGIN) $(PNR_RUN) scripts/path_classes.tcl > $$log 2>&1 || \
+	    { grep -E '^(Error|\[ERROR)' $$log; echo "path-classes: $$level failed, see $$log"; exit 1; }; \
+	  sed -n '/^path_classes: /,$$p' $$log | tee $(PATH_DIR)/$$level.$(PATH_STAGE).txt; \
+	done
+
+# The classes on a missing database, which they must fail
+test-path-classes:
+	@mkdir -p $(CHECKS_DIR)/tests
+	@$(call expect_failure,path_classes,$(CHECKS_DIR)/tests/path_classes_missing.log,cannot read .*4_cts.odb,\
+	  env LEVEL=ack_slice BUILD_DIR=$(CHECKS_DIR)/tests/path_classes MACRO_LIBS="$(ack_slice_MACRO_LIBS)" \
+	  PATH_DB=$(CHECKS_DIR)/tests/no_build/4_cts.odb $(PNR_RUN) scripts/path_classes.tcl)
