@@ -3,9 +3,11 @@ Integration notes
 
 ``ack_coalescer`` is delivered as a hard block of 602 x 121.2 um that sits
 between the receive parser to the south and the transmit engine to the
-north. Its descriptor link faces the parser and its record link faces the
-transmit engine, both within the span of the central spine. You connect it to
-the chip's core clock, to the register master's AXI4-Lite port, to two resets
+north. One layout serves two speed grades: 1.125 GHz, with ``clk`` at
+888.9 ps and ``clk_reg`` at 1,777.8 ps, and 1.25 GHz, with ``clk`` at 800 ps
+and ``clk_reg`` at 1,600 ps. Its descriptor link faces the parser and its
+record link faces the transmit engine, both within the span of the central
+spine. You connect it to the chip's core clock, to the register master's AXI4-Lite port, to two resets
 and to the scan chains. The ports and their behaviour are defined in the
 Interface specification, and the pin sides in the Design specification,
 section Floorplan.
@@ -15,6 +17,12 @@ Clocks
 
 ``clk`` enters at the middle of the south edge. Drive it from the chip's core
 clock tree.
+
+The speed grade is a matter of the clock only. Both grades use the same
+layout and pins, and the same port budgets in picoseconds, apart from those
+set at half the period. You choose the grade by the period at which you run
+``clk``: 888.9 ps at 1.125 GHz or 800 ps at 1.25 GHz. ``clk_reg`` runs at
+twice that period, and the shift period is 10 ns in both grades.
 
 The block makes ``clk_reg`` itself from ``clk`` and ``clk_reg_phase``, so it
 needs no second clock pin. You must drive ``clk_reg_phase`` from a flip-flop
@@ -80,13 +88,44 @@ the descriptor link opens after the state fill. The parser sees the same
 event as ``desc_ready`` rising. At power-up you can assert both resets
 together and release them in either order.
 
+Register defaults at 1.25 GHz
+-----------------------------
+
+The register defaults are the same in both grades, since the testbench holds
+them. ``TICK_PERIOD`` counts ``clk`` cycles, so its default of 1,125 cycles
+gives 1 us ticks only at 1.125 GHz:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Default
+     - At 1.125 GHz
+     - At 1.25 GHz
+   * - ``TICK_PERIOD``
+     - 1,125 cycles
+     - 1 us
+     - 0.9 us
+   * - ``ACK_DELAY``
+     - 8 ticks
+     - 8 us
+     - 7.2 us
+
+An armed flow is acknowledged between ``ACK_DELAY`` and ``ACK_DELAY + 1``
+ticks after it was armed (Interface specification, section Ticks and
+timers), so 7.2 to 8.1 us after it at 1.25 GHz with the defaults. For 1 us
+ticks at 1.25 GHz, write 1,250 to ``TICK_PERIOD``. Write it again after
+every ``s_axi_aresetn``, because that reset returns it to 1,125.
+
 Slice budgets
 -------------
 
 The slice is closed alone against port budgets of its own, and the top then
-times each slice through its Liberty view. The budgets were set from flat
-timing of the routed levels, as described in the Design specification,
-section Timing budgets. The tables give each group's budget, the share that
+times each slice through its Liberty view. The budgets are set at 800 ps from
+flat timing of the routed levels, as described in the Design specification,
+section Timing budgets, and serve both grades. The event output has two
+groups, ``evt_valid`` and ``evt_data``, because the two leave through
+different paths. The tables give each group's budget, the share that
 the top side takes on the group's worst path in flat timing (the largest over
 the four slices), the slack of the slice alone against the budget, and the
 flat slack. Paths through the SRAM macros rest on their typical-only timing
@@ -189,10 +228,10 @@ flip-flops therefore returns its input inverted, and a chain with an even
 number returns it unchanged.
 
 ``scan_en`` reaches every scan flip-flop of the die through a buffer tree
-that the layout times for 6 ``clk`` cycles at the functional period
-(5.3 ns), which is shorter than the 10 ns period of shift mode. Hold
+that the layout times for 6 ``clk`` cycles at the 800 ps that it is built
+at (4.8 ns), which is shorter than the 10 ns period of shift mode. Hold
 ``scan_en`` low in functional mode, and change it only with the clock at
-the shift period. On the routed levels of run SO6 the tree settles within
-about 1.40 ns at SS, and its worst setup slack against the shift period is
-+3,437.2 ps; the Specification, section Scan enable timing, gives the
-figures and the argument.
+the shift period. On the routed levels of run SO6 (release 1.1) the tree
+settled within about 1.40 ns at SS, with a worst setup slack of
++3,437.2 ps against the shift period. The Design specification, section
+Scan enable timing, gives the figures and the argument.

@@ -2,10 +2,11 @@ Design specification
 ====================
 
 Ieperlee-ACK is the receive acknowledgment coalescer of an 800 Gb/s RDMA NIC.
-It is built in ASAP7 for a 1.125 GHz core clock as a top level,
-``ack_coalescer``, that holds four copies of one hardened partition,
-``ack_slice``. Each slice keeps the receive state of 1,024 flows in four
-state banks (``fakeram_256x64``) and runs a 256-slot timer wheel in one
+It is built in ASAP7 as a top level, ``ack_coalescer``, that holds four
+copies of one hardened partition, ``ack_slice``. One layout of each level
+serves two speed grades, with a core clock of 1.125 GHz or 1.25 GHz (see
+`Corners and modes`_). Each slice keeps the receive state of 1,024 flows in
+four state banks (``fakeram_256x64``) and runs a 256-slot timer wheel in one
 ``fakeram7_256x32``, so the block contains 20 SRAM macros. Everything that you
 can see at the ports and registers is defined in the Interface specification.
 This document describes how the block is built to meet it.
@@ -575,11 +576,20 @@ macro class at the SS and FF corners.
 
 Inside the slice, the tree builder balances the clock gates against the free
 flip-flops, and its topology moves with small changes of placement. One
-step after it keeps what hold repair costs stable: the four register stage
-gates of each bank (operation, read, update and previous-word) hang from
-one tree net, the one whose gates arrive nearest their mean at SS, because
-data passes between their flip-flops every cycle and paths between gates on
-different branches lose their reconvergence credit.
+step after it keeps what hold repair costs stable: since release 1.4 the four
+register stage gates of each bank (operation, read, update and previous-word)
+hang from one tree net, the one whose gates arrive nearest their mean at SS,
+because data passes between their flip-flops every cycle and paths between
+gates on different branches lose their reconvergence credit.
+
+The tree builder sized that net's driver for the gates that the net had
+before the move. Where it left a buffer smaller than
+``BUFx12f_ASAP7_75t_L``, the clock stage resizes the driver to that cell.
+In build F1 bank 0's net kept a ``BUFx4`` that drove all four gates, with
+a slew of 43 ps and 50 ps of delay. The flip-flops of that bank's update
+stage were clocked 25 to 30 ps after those of the other banks, which took
+the flat flip-flop skew to 48.7 ps and the ``clk`` insertion to 402.4 ps,
+against bounds of 35 ps and 400 ps.
 
 Clock gates
 -----------
@@ -657,11 +667,13 @@ one hold buffer.
 Timing budgets
 --------------
 
-The port budgets of the top are fixed limits. Each budget is the share of the cycle that the outside uses, counted from the mean clock
-arrival at the block's port registers, as the sign-off measures it. Minimum
-delays are 0. Every port is driven by a ``BUFx4_ASAP7_75t_R`` and loads
-10 fF. The block's share is the period less the budget and the setup
-uncertainty.
+The port budgets of the top are fixed limits, the same in picoseconds at
+both speed grades. Each budget is the share of the cycle that the outside
+uses, counted from the mean clock arrival at the block's port registers, as
+the sign-off measures it. Minimum delays are 0. Every port is driven by a
+``BUFx4_ASAP7_75t_R`` and loads 10 fF. The block's share is the period less
+the budget and the setup uncertainty, so the faster grade takes its shorter
+cycle from the block's share alone.
 
 .. list-table::
    :header-rows: 1
@@ -670,36 +682,118 @@ uncertainty.
      - Ports
      - Clock
      - Input and output budget
-     - Block's share
+     - Block's share at 888.9 ps
+     - Block's share at 800 ps
    * - Descriptor
      - ``desc_*``
      - ``clk``
      - 360 ps
      - 503.9 ps
+     - 415 ps
    * - Record
      - ``rec_*``
      - ``clk``
      - 400 ps
      - 463.9 ps
+     - 375 ps
    * - AXI4-Lite
      - ``s_axi_*``
      - ``clk_reg``
      - 800 ps
      - 952.8 ps
+     - 775 ps
    * - Others (``clk_reg_phase``, ``rst_n``, scan)
-     - 
+     -
      - Own clock
      - Half the period
-     - Half the period less 25 ps
+     - 419.5 ps in ``func``, 4,975 ps in ``shift``
+     - 375 ps in ``func``, 4,975 ps in ``shift``
+
+A path between two registers of the block has the period less the setup
+uncertainty: 800 ps less 25 ps, which leaves 775 ps at 1.25 GHz (863.9 ps at
+1.125 GHz). The late derates eat into the 775 ps. Every cell and net delay
+of the path counts 5% late, and the delays of the SRAM macros count 10% late,
+because their views are typical only. Every timing figure on a path through
+a macro is therefore an estimate.
 
 The slice has port budgets of its own, against the mean clock arrival at its
-port registers. They started at 450 ps in and out for every group and were
-then set from flat timing of the routed levels: each group's maximum is the
-top-side share of its worst path plus 50 ps, and its minimum is the earliest
-arrival (or, for an output, the top's hold need) less 20 ps. The Integration
-notes, section Slice budgets, give each group's budget with its slack alone
-and flat. Every path across the slice boundary runs from a register on one
-side to a register on the other, with only wire and buffers between them.
+port registers. Every path across the slice boundary runs from a register on
+one side to a register on the other, with only wire and buffers between
+them. The budgets are set again at 800 ps from flat timing of the routed
+levels, for each group of pins:
+
+* The setup budget is the top-side share of the group's worst flat path
+  plus 50 ps, rounded up to 10 ps.
+* The setup budget must also leave the slice's own worst path through the
+  group its slack, so 800 ps less 25 ps, the budget and the slice's own path
+  must not be negative.
+* The hold budgets keep release 1.4's rule and values: the earliest arrival
+  (or, for an output, the top's hold need) less 20 ps, in steps of 10 ps, and
+  never above 0.
+
+The event link's ``evt_valid`` and ``evt_data`` leave through different
+paths on both sides of the boundary, so each has a budget of its own. In
+build F1 the flat share is 358.9 ps for ``evt_valid`` and 169.5 ps for
+``evt_data``. Build G1, the trial build of release 2.0, gave these budgets
+from its flat timing at 800 ps:
+
+.. list-table:: Slice budgets in ``func``, build F1
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Flat top-side share
+     - Setup budget
+     - Hold budget
+   * - ``desc_in``
+     - ``desc_valid``, ``desc_data``
+     - 224.0 ps
+     - 280 ps
+     - 0 ps
+   * - ``desc_out``
+     - ``desc_credit``, ``desc_open``
+     - 125.6 ps
+     - 180 ps
+     - -30 ps
+   * - ``evt_in``
+     - ``evt_credit``
+     - 396.2 ps
+     - 450 ps
+     - 0 ps
+   * - ``evt_valid_out``
+     - ``evt_valid``
+     - 358.9 ps
+     - 410 ps
+     - -40 ps
+   * - ``evt_data_out``
+     - ``evt_data``
+     - 169.5 ps
+     - 220 ps
+     - -40 ps
+   * - ``cfg_in``
+     - ``cfg_*``
+     - 270.4 ps
+     - 330 ps
+     - 0 ps
+   * - ``tick_in``
+     - ``tick``
+     - 256.5 ps
+     - 310 ps
+     - 0 ps
+   * - ``rst_n_in``
+     - ``rst_n``
+     - 288.0 ps
+     - 340 ps
+     - 0 ps
+   * - Scan
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - none, since ``scan_en`` is held low
+     - 450 ps
+     - -10 ps
+
+The same budgets, in picoseconds, serve the 1.125 GHz grade, where the slice
+has 88.9 ps more of each cycle. The Integration notes, section Slice budgets,
+give each group's budget with its slack alone and flat.
 
 Hold from the spine stations into the inner slices is close to zero at the
 FF corner, because the inner slices are clocked late to match the outer
@@ -713,10 +807,11 @@ Scan enable timing
 Both sign-off modes hold ``scan_en`` by case analysis, low in ``func`` and
 high in ``shift``, so neither times its buffer trees. The layout flow leaves
 ``scan_en`` free, so that hold repair also sees the shift paths, and gives its
-paths 6 ``clk`` cycles (5.3 ns) of setup, with hold checked at the launching
-edge as for any path. Without this multicycle budget the tree that reaches
+paths 6 ``clk`` cycles of setup, with hold checked at the launching edge as
+for any path. The flow builds at 800 ps, so the budget is 4.8 ns (it was
+5.3 ns at 888.9 ps). Without this multicycle budget the tree that reaches
 every scan flip-flop and clock gate of the die would have to settle within
-one 888.9 ps cycle, which it does not need to do in use.
+one functional cycle, which it does not need to do in use.
 
 The budget is safe because of the integration rule of the Integration
 notes, section Scan: ``scan_en`` is held low in functional mode and changes
@@ -724,13 +819,16 @@ only while the clock runs at the shift period of 10 ns. Its input budget is
 that of the other core ports, half the period: 5 ns of the 10 ns shift
 period, counted from the mean clock arrival at the port registers. A change
 of ``scan_en`` must therefore reach every enable within the other 5 ns less
-the setup uncertainty, and the flow's 5.3 ns bound is no looser than that
-once the half-period input budget is taken from it. Hold on ``scan_en`` is
-the ordinary same-edge check, which no multicycle budget relaxes.
+the setup uncertainty (4.975 ns), and the flow's 4.8 ns bound is no looser
+than that. Hold on ``scan_en`` is the ordinary same-edge check, which no
+multicycle budget relaxes.
 
 ``make check-scan-enable``, part of ``make checks``, times ``scan_en`` with
 the case analysis removed, flat on the extracted routed levels, to every
-flip-flop's SE pin and every clock gate's test enable. In run SO8 the worst
+flip-flop's SE pin and every clock gate's test enable. The figures below
+are the record of releases 1.1 and 1.2, whose budget was 5.3 ns. The check
+times ``scan_en`` again at 800 ps in ``make checks`` of the release run of
+2.0 (run SO16). In run SO8 the worst
 setup slack against the shift period was +3,307.9 ps at the top (at a
 station's clock gate) and +3,802.9 ps in the slices, and the worst hold
 slack at FF +121.6 ps. In run SO6 it gave these worst slacks:
@@ -944,6 +1042,16 @@ legalizes it. The placement and final stages report each group's distance
 from its centroid in ``reports/3_place.spares.rpt`` and
 ``reports/6_final.spares.rpt``, and fail beyond 5 um.
 
+A centroid that falls on a macro or its halo is moved to the macro's nearest
+side, 4 um out from the macro, which leaves room for the halo and half a
+group. The distance check then counts from the moved point. Rows are cut at
+the macro halos, so a group takes only rows that run under its point. At
+800 ps the west half of the timer wheel's registers straddles the wheel
+macro, and its centroid lay on the macro. Without the move that group ended
+6.7 um from its centroid and failed the check. With the move, its point lies
+7.8 um from the centroid, off the macro, and the furthest cell of the group
+is 2.3 um from the point (build F1).
+
 Every combinational input is tied low, and the combinational spares and
 their tie net are ``dont_touch``, so that timing repair neither uses nor
 removes them. The spare flip-flop is a scan flip-flop on the free clock with
@@ -984,58 +1092,25 @@ and the slice's tree has 754 buffers, 3 more than release 1.3's.
 Functional ECOs
 ---------------
 
-A change of function after release 1.4 is made in the metal layers of
-release 1.4's routed layouts, which ``make`` rebuilds from that release's
-own RTL and scripts. Everything that the change needs besides the layouts
-lies in ``eco/``: the RTL, testbench and Interface specification changes as
-patches, which ``make eco-source`` applies to a copy under ``build/eco/src``,
-and a script for each level that makes the connection changes by name.
-``make eco-ack_slice`` and ``make eco-ack_coalescer`` run the ECO on a
-level:
+ECO 1 makes a ``CNP_THRESHOLD`` of 0 turn congestion notification off
+(Interface specification, section Per-flow rules). Release 1.4.1 made it as
+a metal-only ECO on release 1.4's routed layouts. Its patches, level scripts
+and sign-off configurations lie in ``eco/`` at that release's commit
+(e4a2aff), which builds and signs them off from its own checkout.
 
-#. ``eco/LEVEL.tcl`` reads the final database, finds the cells it changes
-   through the registers around them, moves pins onto spare cells and new
-   nets, and writes the patched DEF and the list of nets whose pins changed,
-   the spares' tie nets among them. It fails where the netlist is not as it
-   expects.
-#. ``eco/route_nets.tcl`` reads the patched DEF in a session of its own,
-   turns every other signal net into special wiring, routes the listed nets
-   alone with the level's layers and settings, and fails unless the router
-   leaves the held wiring and the nets with a non-default rule as they were
-   and reports no violation. A net that the router must also rip up, such
-   as one that blocks every access to a changed pin, is named with its
-   reason and must join the list.
-#. ``eco/splice_def.py`` writes the patched DEF with the routed nets'
-   wiring, fails if any other net's wiring differs, and reports the layers
-   whose shapes changed.
-#. ``eco/check_route.tcl`` reads the result, traces every listed net from
-   pin to pin, and runs the router's rule check over the whole layout.
-#. ``eco/finish.tcl`` writes the database and netlist and times the
-   extracted layout at SS and FF, with a report of the worst setup and hold
-   through every routed net.
+Release 2.0 takes ECO 1 into the RTL in its plainest form. The register
+block stores a written 0, and the slice makes one nonzero test of its
+registered threshold, ``cnp_threshold_q``. Each bank's update stage counts a
+mark and compares the count with the threshold only when that test is set,
+while the record's ``ecn`` flag keeps the raw bit. The main line therefore
+has no ``eco/`` folder and no ECO configuration. The spare cells stay in
+both levels for the next change.
 
-The slice's ECO comes first. Its ports stay, so its LEF keeps its pins, and
-``make eco-slice-views`` writes its timing views again for the top's ECO.
-The sign-off configurations ``signoff/ack_slice_eco1.toml`` and
-``signoff/ack_coalescer_eco1.toml`` include the same locked limits. Their
-``[frozen]`` table holds the base layers, ports, pins, pin order, outline
-and clock tree to release 1.4's layout, and their goals hold cells added,
-removed, moved and resized at 0 and the rerouted nets at the script's list.
-Equivalence compares each ECO netlist with the synthesized patched RTL
-(``make eco-synth``). ``make eco-checks`` runs the project's checks on the
-ECO layouts.
-
-ECO 1 maps the patched RTL as follows. In the slice, the zero test of
-``cnp_threshold_q`` is ``NOR3(NAND3, NAND3, NAND2)`` over the register's
-eight QN outputs, from the configuration groups, driven to each half of the
-slice by the ``BUFx4`` of bank 0's and bank 2's update groups. In each bank,
-the arrival's ECN bit reaches the update stage as ``!(descriptor && ecn)``
-behind ``s2_op[48]``; the update group's ``OR2x2`` adds the zero test to it
-for the mark count, and its ``NOR2x1`` gives the gated bit to the CNP
-compare, while the record's ``ecn`` flag keeps the raw bit. In the top,
-bit 0 of ``u_axi_regs.cnp_threshold`` took ``AO221(held, written, zero)``,
-where the third term stored 1 for a written 0; that input now takes the tie
-of the nearer register block group.
+In release 1.4.1 the slice's zero test was built from spares as a ``NOR3``
+of two ``NAND3`` and a ``NAND2`` over the register's QN outputs, buffered to
+each half of the slice, and each bank's update group gated the ECN bit for the mark count and
+the CNP compare. The top's register block took a spare tie in place of the
+term that stored 1 for a written 0.
 
 Queue depth
 -----------
@@ -1066,8 +1141,49 @@ Corners and modes
      - TT
 
 The clock uncertainty is 25 ps for setup and 10 ps for hold, and the on-chip
-variation derate is 5%, early and late, on cells and nets. The modes are
-``func`` and ``shift``. The flip-flops are RVT. LVT and SLVT cells serve
-timing repair at the top, with SLVT at most 35% of the cells. The slice's
-repair uses RVT and LVT cells alone, because SLVT repair buffers set its
-power.
+variation derate is 5%, early and late, on cells and nets. The SRAM macros'
+delays take 10% each way, because their views are typical only. The modes
+are ``func`` and ``shift``.
+
+One layout of each level, built at 800 ps, is signed off at two speed
+grades. The 1.125 GHz grade keeps the requirements' period of 888.9 ps, and
+the 1.25 GHz grade runs at the period that the layout is built at.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk`` period in ``func``
+     - ``clk_reg`` period in ``func``
+     - Sign-off configurations
+   * - 1.125 GHz
+     - 888.9 ps
+     - 1,777.8 ps
+     - ``ack_slice``, ``ack_coalescer``
+   * - 1.25 GHz
+     - 800 ps
+     - 1,600 ps
+     - ``ack_slice_1250mhz``, ``ack_coalescer_1250mhz``
+
+Shift mode runs at 100 MHz in both grades. The functional period is the
+configuration's mode variable ``CLK_PERIOD_PS`` (888.9 or 800), which the
+functional SDC of each level reads from the environment. Without it the SDC
+takes 800 ps, the period that the layout flow builds at. One SDC for each
+level and mode therefore serves both grades. Every other limit is the same
+at both grades, the port budgets of the top included.
+
+Each grade has design files of its own, because the testbench and the power
+workload take their clock period from the design file. The 1.25 GHz grade's
+are ``designs/ack_slice_1250mhz.json`` and
+``designs/ack_coalescer_1250mhz.json``, at 0.8 ns. The 1.25 GHz top takes
+its slices' power and verdict from the ``ack_slice_1250mhz`` run. The
+layout, budgets, macros and extra benches that both grades share are set in
+``signoff/ack_slice.layout.toml`` and ``signoff/ack_coalescer.layout.toml``,
+which each grade's configuration includes beside its own locked limits.
+
+The flip-flops are RVT. Timing repair can use LVT and SLVT cells, with SLVT
+at most 35% of the cells. At 800 ps the slice's repair in its clock stage
+still avoids SLVT, because SLVT repair buffers set its power. The repair of
+the routed layouts (the ECO stage) can use LVT and SLVT cells at both
+levels. In build F1 SLVT cells were 5.1% of the slice's cells and 7.7% of
+the top's.
