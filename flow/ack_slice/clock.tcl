@@ -157,8 +157,12 @@ estimate_parasitics -placement
 # Hang each bank's register stage gates from one tree net. Data passes between these gates'
 # flip-flops every cycle, and where the tree put the gates on different branches, or at
 # different depths, those paths lost most of their reconvergence credit and took a hold
-# buffer each at FF. Take the net whose gates' arrival at SS lies nearest the bank's mean.
+# buffer each at FF. Take the net of the bank's earliest gate at SS that no other bank's gates
+# hang from. The gated stages are the slice's latest flip-flops, and at 800 ps the net nearest
+# the bank's mean took banks 0 and 1 together, eight gates on one leaf, which left bank 0's
+# update stage 54 ps after the slice's earliest flip-flops (build F3).
 set stage_gates {}
+set taken {}
 foreach inst [$block getInsts] {
   if {[regexp {^g_bank\[([0-9])\]\.u_pipe\.u_(op|read|update|prev)_cg\.u_icg$} [string map {\\ ""} [$inst getName]] -> bank]} {
     dict lappend stage_gates $bank $inst
@@ -173,10 +177,13 @@ dict for {bank gates} $stage_gates {
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] / 2.0}]
   set best ""
   foreach gate $gates arrival $arrivals {
-    set offset [expr {abs($arrival / 2.0 - $mean)}]
-    if {$best eq "" || $offset < [lindex $best 1]} { set best [list [[$gate findITerm CLK] getNet] $offset] }
+    set candidate [[$gate findITerm CLK] getNet]
+    if {[$candidate getName] in $taken} continue
+    if {$best eq "" || $arrival < [lindex $best 1]} { set best [list $candidate $arrival] }
   }
+  if {$best eq ""} { error "clock: every stage gate net of bank $bank carries another bank's gates" }
   set net [lindex $best 0]
+  lappend taken [$net getName]
   set moved {}
   foreach gate $gates arrival $arrivals {
     set term [$gate findITerm CLK]
