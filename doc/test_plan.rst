@@ -387,6 +387,152 @@ banks. The mutants 92 and 95, and 22 applied to every slice, were also put
 into copies of the RTL and run with the three tests on the simulator. Only
 ``reset_tick`` failed, and only on mutant 22.
 
+Threshold testbench
+-------------------
+
+The testbench ``tb/ack_threshold_tb.sv`` (module ``ack_threshold_tb``) stands
+beside the locked one, as ``ack_gating_tb`` does, and tests ``CNP_THRESHOLD``
+at the top on release 2.0's RTL, where a threshold of 0 turns congestion
+notification off. ``+test=threshold`` runs its three cases in one simulation
+(``+test=window``, ``hold`` and ``reg_reset`` run one each), and
+``+period_ns`` sets the ``clk`` period, 0.8 ns unless given. It starts with
+both resets and writes ``TICK_PERIOD`` 0, so that no flow is ever due and each
+record follows from the descriptors alone. It checks every record with the
+per-flow rules of the reference model (``apply`` of ``ack_ref_pkg``) and keeps
+its own history of the threshold. A flow's state is known exactly except
+``marks``, which the bench keeps as the set of counts that the records so far
+allow: a record that no allowed count and threshold value explains is an
+error, and so is a descriptor that owes a record and sends none. The run ends
+with ``BENCH PASS``, or with ``BENCH FAIL`` and a ``$fatal``, which exits
+non-zero.
+
+The window rule comes from the Interface specification. A descriptor whose
+update starts 8 or more ``clk`` cycles after the write's ``s_axi_bvalid``
+rises uses the new value, and one before may use either (section
+Collisions); after a register reset the default holds from 8 cycles after
+the reset begins (section Resets), which the bench takes as the first
+``clk_reg`` edge that samples ``s_axi_aresetn`` low. The ports do not show
+when an update starts, so the bench bounds it: not before the descriptor's
+transfer, and before the transfer of its record (for a descriptor that sends
+no record, before the record of the flow's next descriptor or the end of 64
+quiet cycles). A written value may apply from the cycle in which the write is
+first presented on the AXI4-Lite port, since nothing can use a value before
+it is written, and must apply from ``s_axi_bvalid`` + 8; the old value may
+apply until then. A descriptor whose bounds lie in the span of one value is
+checked against that value alone, any other against each value that its
+bounds allow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Case
+     - What it drives
+     - What it checks at the ports
+   * - ``window``
+     - ``CNP_THRESHOLD`` 5; 12 flows in each of the 16 banks, brought to 4
+       marks (even entries) or 3 (odd). A stream of 192 marked descriptors
+       with ``ack_req``, one a cycle over the 16 banks and one to each flow,
+       with the write of 0 presented after the 64th; a second stream, the
+       flows in the other order, with the write of 3 after the 64th; then
+       four marked descriptors to each flow under 3
+     - Every record against the values that its bounds allow; in each write's
+       window a descriptor of every bank; each flow's marks resolved to one
+       count by the end. In the run, the write of 0 had 51 descriptors whose
+       records left in the 64 cycles before the write, checked against 5
+       alone, 25 in the window (1 fits only 5, 11 only 0, 13 either) and 64
+       taken in the 64 cycles after it, checked against 0 alone; the write
+       of 3 had 50, 25 (14 fit only 0, 11 only 3) and 64
+   * - ``hold``
+     - ``CNP_THRESHOLD`` 255; 254 marked descriptors to four flows A (slice s,
+       bank s) and 253 to four flows B. Threshold 0, then six marked
+       descriptors to each flow: in sequence with ``ack_req``, two in
+       sequence without it, a duplicate, one ahead, one in sequence with
+       ``ack_req``. Threshold 255, then one marked descriptor without
+       ``ack_req`` and one with it
+     - The register reads 0 and 255 as written. While it is 0: no record
+       with ``cnp``, four ACK or NAK records per flow with ``ecn`` set, and
+       none for the two descriptors without ``ack_req``, whose records under
+       255 would have been a CNP alone for flows A. Under 255 again: A sends
+       a CNP alone (with the first descriptor's ``psn``) at the first marked
+       descriptor, 254 + 1 >= 255, then an ACK without ``cnp``; B sends
+       nothing, then an ACK with ``cnp``. B shows that the count was held, not
+       counted: 254 and 255 act alike under every threshold, as the count
+       saturates
+   * - ``reg_reset``
+     - ``CNP_THRESHOLD`` 255; in every bank a flow C with 2 marks, a flow D
+       with none and 8 flows S with 3. Threshold 0 and two marked
+       descriptors to each C and D. A stream of 128 marked descriptors to the
+       flows S, one a cycle, with ``s_axi_aresetn`` alone low for 3 ``clk_reg``
+       edges after the 48th; then four marked descriptors to each C, D and S
+     - AXI4-Lite ready and valid low during the reset; ``CNP_THRESHOLD``
+       reads 4 after it, and the other RW registers their defaults; the
+       flows S against 0 and 4 by the window rule (35 checked against 0
+       alone, 23 in the window, of which 12 fit only 0 and 11 only 4, and 64
+       against 4 alone); C sends its one CNP at its 2nd marked descriptor
+       and D at its 4th, counted from the held marks against 4
+
+The bench was run from the top of the work tree, on the file list of
+``design.json`` and the bench files of the gating testbench's entry with
+``tb/ack_threshold_tb.sv`` in place of ``tb/ack_gating_tb.sv``, and the clock
+gate model ``scripts/scan_shift/clock_gate_cells.v``, in the simulator
+(``poppy sim -f FILES.f --top ack_threshold_tb --seed 1 --timescale 1ns/1ps
+--threads 4 +test=threshold +period_ns=P``) and in Verilator 5.046
+(``verilator --binary --timing --timescale 1ns/1ps --top-module
+ack_threshold_tb -f FILES.f``). Release 1.4's RTL is the ``rtl`` folder of
+commit ``f12b6e0``, taken with ``git archive``; it stores a written 0 as 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - RTL
+     - Runs
+     - Result
+   * - Release 2.0 (work tree)
+     - Both simulators, 0.8 and 0.8889 ns
+     - ``BENCH PASS``: 5,372 descriptors and 5,352 records, 5,279
+       descriptors checked against one value and 73 against two; 0.4 to
+       0.8 s in the simulator, 0.2 to 0.3 s in Verilator after a build of 15
+       to 18 s. The four runs print the same lines
+   * - Release 1.4 (``f12b6e0``)
+     - Both simulators, 0.8 and 0.8889 ns
+     - ``BENCH FAIL 242 errors``, exit 1, in all four runs: ``window`` 132,
+       ``hold`` 26, ``reg_reset`` 84. First error of ``window``: ``flow 05d:
+       record for flow 05d psn 5edf72 length 1255 ack_req ecn (cycle 1403),
+       CNP_THRESHOLD 0, marks 4: seen ... ack cnp req ecn, expected ... ack
+       req ecn``, a descriptor taken 9 cycles after ``s_axi_bvalid``; of
+       ``hold`` and ``reg_reset``: ``CNP_THRESHOLD written 0: read of 08 gave
+       00000001 with 00, expected 00000000 with 00``, followed by records
+       with ``cnp`` while the threshold was 0
+
+What the bench cannot see. The window is bounded by the transfers, not by the
+update itself, and the Interface specification gives no shortest time from a
+descriptor's transfer to its update. Copies of release 2.0's RTL with K more
+register stages on the slice's threshold input pass for K up to 11 and fail
+from 12 (``window`` and ``reg_reset``). A count of 254 cannot be told from 255
+at the ports. A copy that counts marks while the threshold is 0 (sending no
+CNP) passes ``window`` and fails ``hold`` (flows B) and ``reg_reset``
+(flows C). These copies were run once in Verilator and are not kept. The
+stimulus is fixed (the bench takes no seed), ``rec_ready`` stays high, the
+ticks are stopped, so no timer operation meets a threshold change, and
+``BYTE_THRESHOLD`` is not written.
+
+The line ``assign marks_inc = (&state.marks) ? state.marks : state.marks +
+1'b1;`` of ``ack_flow_update`` has a saturation arm that no input reaches: a
+count that meets the threshold, at most 255, sends the CNP and clears
+``marks``, and a threshold of 0 counts nothing, so the stored count never
+exceeds 254. A ``[[coverage.exclude]]`` entry for it matches its points by the
+line's text, so it leaves out both arms of the ``?:`` (2 points), the
+reached one too. The bench is not yet listed in the sign-off configurations.
+With it listed as an extra bench (``+test=threshold``) and the exclusion
+added, in a copy of the work tree, ``signoff run CONFIG --only
+design,coverage`` passed at both levels: the bench's run ended with ``BENCH
+PASS`` under the sign-off's own build at 0.8889 ns, the exclusion matched 2
+points, and lines and branches stood at 99.6% at the top and 99.4% and 99.3%
+in the slice, with only the case default at ``ack_timer_wheel.sv`` lines 111
+and 112 not reached.
+
 ECO 1
 -----
 

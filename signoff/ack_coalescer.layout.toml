@@ -18,6 +18,18 @@ top = "ack_gating_tb"
 files = ["tb/models/fakeram_256x64.v", "tb/models/fakeram7_256x32.v", "tb/ack_ref_model.sv", "tb/ack_gating_tb.sv"]
 plusargs = ["+test=pulse"]
 
+[[extra_bench]]
+top = "ack_threshold_tb"
+files = ["tb/models/fakeram_256x64.v", "tb/models/fakeram7_256x32.v", "tb/ack_ref_model.sv", "tb/ack_threshold_tb.sv"]
+plusargs = ["+test=threshold"]
+
+# The exclusion matches the line, so it takes both arms of the ?: with it; the increment arm is
+# reached in every run.
+[[coverage.exclude]]
+module = "ack_flow_update"
+text = ["assign marks_inc = (&state.marks) ? state.marks : state.marks + 1'b1;"]
+reason = "the stored marks count never reaches 255: a count that meets CNP_THRESHOLD (at most 255) sends the CNP and clears marks, and a threshold of 0 counts nothing, so the saturation arm of marks_inc cannot be reached"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

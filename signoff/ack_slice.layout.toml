@@ -97,6 +97,22 @@ files = ["rtl/top/ack_top_pkg.sv", "rtl/top/ack_station.sv", "rtl/top/ack_gated_
          "tb/models/fakeram7_256x32.v", "tb/ack_ref_model.sv", "tb/ack_gating_tb.sv"]
 plusargs = ["+test=pulse"]
 
+[[extra_bench]]
+top = "ack_threshold_tb"
+files = ["rtl/top/ack_top_pkg.sv", "rtl/top/ack_station.sv", "rtl/top/ack_gated_station.sv", "rtl/top/ack_desc_input.sv",
+         "rtl/top/ack_dispatcher.sv", "rtl/top/ack_event_buffer.sv", "rtl/top/ack_event_arbiter.sv",
+         "rtl/top/ack_record_counters.sv", "rtl/top/ack_axi_regs.sv", "rtl/top/ack_tick_gen.sv",
+         "rtl/top/ack_clock_divider.sv", "rtl/top/ack_coalescer.sv", "tb/models/fakeram_256x64.v",
+         "tb/models/fakeram7_256x32.v", "tb/ack_ref_model.sv", "tb/ack_threshold_tb.sv"]
+plusargs = ["+test=threshold"]
+
+# The exclusion matches the line, so it takes both arms of the ?: with it; the increment arm is
+# reached in every run.
+[[coverage.exclude]]
+module = "ack_flow_update"
+text = ["assign marks_inc = (&state.marks) ? state.marks : state.marks + 1'b1;"]
+reason = "the stored marks count never reaches 255: a count that meets CNP_THRESHOLD (at most 255) sends the CNP and clears marks, and a threshold of 0 counts nothing, so the saturation arm of marks_inc cannot be reached"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
