@@ -205,7 +205,44 @@ dict for {bank gates} $stage_gates {
     replace_cell [$driver getName] BUFx12f_ASAP7_75t_L
     puts "clock: bank $bank stage gate driver [$driver getName] resized from $master to BUFx12f_ASAP7_75t_L"
   }
+
+  # Give each moved gate back the arrival that the tree gave it. The tree balanced each gate
+  # against the depth of its own subtree, so a gate moved to the earliest net would clock its
+  # flip-flops early by the difference (the previous write-back's single level by 39 ps in
+  # build F4). A delay buffer in front of the gate restores it, and the gates still share
+  # the net above it.
+  estimate_parasitics -placement
+  foreach gate $gates arrival $arrivals {
+    set name [string map {\\ ""} [$gate getName]]
+    set target [expr {$arrival / 2.0}]
+    for {set stage 0} {$stage < 2} {incr stage} {
+      set now [expr {[tcl::mathop::+ {*}[clock_arrival [get_pins $name/CLK] slow]] / 2.0}]
+      if {$target - $now < $stage_gate_delay_min} break
+      lassign [$gate getLocation] x y
+      set buffer clkdly_[string map {[ _ ] _ . _} $name]_$stage
+      unset_dont_touch [get_cells $name]
+      insert_buffer -buffer_cell [lindex $stage_gate_delays 0] -load_pins [list $name/CLK] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name $buffer -net_name ${buffer}_net
+      set_dont_touch [get_cells $name]
+      set buffer [[[[$gate findITerm CLK] getNet] getFirstOutput] getInst]
+      set buffer [string map {\\ ""} [$buffer getName]]
+      estimate_parasitics -placement
+      set best ""
+      foreach cell $stage_gate_delays {
+        replace_cell $buffer $cell
+        set delayed [expr {[tcl::mathop::+ {*}[clock_arrival [get_pins $name/CLK] slow]] / 2.0}]
+        if {$best eq "" || abs($delayed - $target) < [lindex $best 1]} {
+          set best [list $cell [expr {abs($delayed - $target)}] $delayed]
+        }
+      }
+      replace_cell $buffer [lindex $best 0]
+      puts [format "clock: %s delayed by %s from %.1f to %.1f ps at SS, aim %.1f ps" \
+        $name [lindex $best 0] $now [lindex $best 2] $target]
+    }
+  }
 }
+global_connect
 estimate_parasitics -placement
 
 # Order each scan chain again on the built tree, so that its hops between clock branches go

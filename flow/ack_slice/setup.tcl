@@ -55,6 +55,11 @@ set clock_layers M5-M6
 # which took a third more buffers and 25 ps more insertion delay.
 set clock_max_skew 55
 
+# Delay cells that give a bank's stage gates back their own arrival once they share one net,
+# slowest first, and the least shortfall that takes one
+set stage_gate_delays {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set stage_gate_delay_min 6.0
+
 # SRAM clock lead. Each SRAM's gate and buffer copy stand in for the two buffers above the
 # registers that take its read data, and the gate is hung sram_lead_levels buffers higher still.
 # The copy's threshold voltage then trims the lead at SS (their mean clock less the SRAM's, in
