@@ -578,18 +578,37 @@ Inside the slice, the tree builder balances the clock gates against the free
 flip-flops, and its topology moves with small changes of placement. One
 step after it keeps what hold repair costs stable: since release 1.4 the four
 register stage gates of each bank (operation, read, update and previous-word)
-hang from one tree net, the one whose gates arrive nearest their mean at SS,
-because data passes between their flip-flops every cycle and paths between
-gates on different branches lose their reconvergence credit.
+hang from one tree net, because data passes between their flip-flops every
+cycle and paths between gates on different branches lose their
+reconvergence credit. The tree builder, however, balanced each gate against
+the depth of its own subtree, and the gates of one bank arrive up to 40 ps
+apart for that reason, so the move must not undo it. From release 2.0 the
+clock stage does three things for each bank:
 
-The tree builder sized that net's driver for the gates that the net had
-before the move. Where it left a buffer smaller than
-``BUFx12f_ASAP7_75t_L``, the clock stage resizes the driver to that cell.
-In build F1 bank 0's net kept a ``BUFx4`` that drove all four gates, with
-a slew of 43 ps and 50 ps of delay. The flip-flops of that bank's update
-stage were clocked 25 to 30 ps after those of the other banks, which took
-the flat flip-flop skew to 48.7 ps and the ``clk`` insertion to 402.4 ps,
-against bounds of 35 ps and 400 ps.
+#. It takes the net of the bank's earliest gate at SS, among the nets that
+   no other bank's gates hang from, and moves the other gates onto it.
+#. It resizes that net's driver to ``BUFx12f_ASAP7_75t_L`` where the tree
+   left a smaller buffer, since the tree sized it for the gates that the net
+   had before the move.
+#. It puts a delay buffer in front of each gate that the move made early by
+   6 ps or more, sized by trial from a short list of ``BUFx2`` to
+   ``BUFx6f`` cells, so that the gate gets back its own arrival. Two buffers
+   at most go in front of a gate. The gates still share the net above the
+   buffers, whose own delay is all that the data paths between them lose of
+   their credit.
+
+The release 2.0 builds show why each step is there. Release 1.4 took the
+net whose gates arrived nearest their mean. In build F1 that net kept a
+``BUFx4`` for bank 0's four gates (slew 43 ps, 50 ps of delay), and the
+bank's update stage was clocked 25 to 30 ps after the other banks, which
+took the flat flip-flop skew to 48.7 ps and the ``clk`` insertion to
+402.4 ps, against bounds of 35 ps and 400 ps. In build F3, with the driver
+resized, the same rule put banks 0 and 1 on one leaf with eight gates (skew
+53.9 ps, insertion 413.8 ps). In build F4 each bank took its earliest free
+net, and the previous write-back stage of bank 0, whose subtree has one
+level, ran 39 ps early (skew 47.9 ps). In build F5 the delay buffers went in
+front of two gates of bank 0, the slice's flip-flops span 30.8 ps at SS, and
+the flat flip-flop skew is 34.7 ps with a ``clk`` insertion of 394.2 ps.
 
 Clock gates
 -----------
