@@ -32,10 +32,10 @@ config_level = $(patsubst %_1250mhz,%,$(1))
 function-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/$*.function
 
-# Lock check of a configuration alone
+# Lock check of a configuration, with the check of its design file
 .PHONY: lock-%
 lock-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock --out build/signoff/$*.lock
+	$(SIGNOFF) run signoff/$*.toml --only lock,design --out build/signoff/$*.lock
 
 # Constraint and tap checks of the sign-off on the placed layout, for each configuration
 define early_config
