@@ -8,8 +8,9 @@ state of 4,096 flows. This document gives everything that you can see at the
 ports and registers, and is written so that you can verify the block from it
 alone.
 
-All port timing is synchronous to ``clk`` (1.125 GHz) or to ``clk_reg``
-(562.5 MHz, divided from ``clk`` in the block). Every handshake port follows
+All port timing is synchronous to ``clk`` (1.125 GHz, or 1.25 GHz in the
+faster speed grade) or to ``clk_reg`` (half the ``clk`` frequency, divided
+from ``clk`` in the block). Every handshake port follows
 the usual valid/ready rule: a transfer happens at a rising edge of its clock
 where both valid and ready are high, and a valid, once raised, stays high
 with its data unchanged until the transfer.
@@ -29,7 +30,7 @@ Ports
      - in
      - 1
      -
-     - Core clock, 888.9 ps
+     - Core clock, 888.9 ps (800 ps in the 1.25 GHz grade)
    * - ``rst_n``
      - in
      - 1

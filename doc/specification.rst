@@ -845,9 +845,11 @@ multicycle budget relaxes.
 ``make check-scan-enable``, part of ``make checks``, times ``scan_en`` with
 the case analysis removed, flat on the extracted routed levels, to every
 flip-flop's SE pin and every clock gate's test enable. The figures below
-are the record of releases 1.1 and 1.2, whose budget was 5.3 ns. The check
-times ``scan_en`` again at 800 ps in ``make checks`` of the release run of
-2.0 (run SO16). In run SO8 the worst
+are the record of releases 1.1 and 1.2, whose budget was 5.3 ns. On the
+layouts of release 2.0 (build F5) the worst setup slack against the 4.8 ns
+budget is +1,880.2 ps (``u_slice3``, at an event queue entry) and +2,950.7 ps
+at the top, the worst hold slack at FF +85.9 ps, and every enable is reached
+(3,995 at the top and 8,958 in each slice). In run SO8 the worst
 setup slack against the shift period was +3,307.9 ps at the top (at a
 station's clock gate) and +3,802.9 ps in the slices, and the worst hold
 slack at FF +121.6 ps. In run SO6 it gave these worst slacks:

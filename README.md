@@ -4,8 +4,9 @@ Ieperlee-ACK is the receive acknowledgment coalescer of an 800 Gb/s RDMA NIC.
 It takes one 64-bit descriptor for every received RoCEv2 packet, keeps the
 receive state of 4,096 flows, and returns ACK, NAK and congestion
 notification records to the transmit scheduler, coalescing ACKs on a timer
-wheel. It is built in ASAP7 at 1.125 GHz as a top level, `ack_coalescer`,
-around four copies of one hardened partition, `ack_slice`. Each slice holds
+wheel. It is built in ASAP7 as a top level, `ack_coalescer`, around four
+copies of one hardened partition, `ack_slice`, and one layout serves two
+speed grades, 1.125 GHz and 1.25 GHz. Each slice holds
 1,024 flows in four 256x64 SRAM banks and runs a 256-slot timer wheel in one
 256x32 SRAM, so the block holds 20 macros. As placed it has 111,280 cells of
 synthesized logic and 130,651 cells in all, taps and fill left out, of which
@@ -450,17 +451,17 @@ built under `build/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off function checks of both levels and of ECO 1 on its patched RTL and testbench, both levels through global placement with equivalence, the slice state checker, the early sign-off of both levels, and the floorplan and scan checks with their bad input |
+| `make ci` | The test command: the lock check of all four sign-off configurations, the sign-off function checks of both levels at 1.25 GHz, both levels through global placement with equivalence, the slice state checker, the early sign-off of both levels at both grades, and the floorplan and scan checks with their bad input |
 | `make place` | Both levels to detailed placement, with pictures |
-| `make gds-ack_slice`, then `make gds-ack_coalescer` | Each level to its routed database and GDS |
-| `make signoff` | Every level from RTL to GDS (release 1.4), ECO 1 on both levels, the whole sign-off of the base and the ECO configurations of each level, then the project's own checks, `make correlation` and `make clock-power` on the ECO layouts (`make eco-checks`) |
-| `make handoff`, `make eco-handoff` | The hand-off views of both levels with a manifest, of release 1.4's layouts or of the ECO's, after `make signoff` |
-| `make eco-source`, `make eco-ack_slice`, `make eco-slice-views`, `make eco-ack_coalescer`, `make eco-synth` | ECO 1: the patched copy of the sources, each level's metal-only ECO on its routed layout, the slice's ECO views, and the synthesis of the patched RTL that equivalence takes (Specification, section Functional ECOs) |
+| `make gds-ack_slice`, then `make gds-ack_coalescer` | Each level to its routed database and GDS, built at 800 ps |
+| `make signoff` | Every level from RTL to GDS, the whole sign-off of each level at 1.25 GHz and at 1.125 GHz, then the project's own checks, `make correlation` and `make clock-power` at 1.25 GHz and the flat timing at 1.125 GHz (`make check-flat-1125`) |
+| `make handoff` | The hand-off views of both levels with a manifest, after `make signoff` |
 | `make checks`, `make test-checks` | Flat timing, `scan_en` timing, port-group budgets, clock tables, design targets, scan shift and four-state reset; and each of them on a bad input |
 | `make correlation`, `make clock-power` | The flow's final timing against the sign-off's and the flat check's, and the clock network power per level and flat, after `make signoff` |
 | `make readme-picture` | Redraws the picture above from the routed top |
 | `make clock-tree-pictures`, `make test-clock-tree-pictures` | Redraws the clock tree of each routed level over its layout into `doc/images/LEVEL_clock_tree.png`; and the tracing on a level without its clock port |
 | `make cell-classes`, `make doc-tables` | Placed cells by class, and the generated tables of the documents |
+| `make path-classes`, `make test-path-classes` | The failing setup endpoints of each level's stage by path class, with count, worst slack and logic depth; and the script on a missing database |
 | `make sram-clocks`, `make scan-hops`, `make hold-branches` | Each SRAM's clock gate and slew, its lead at SS and FF and the slacks of its pins; scan hops of each level by clock branch and direction; hold buffers by the clock branches of the path they pad |
 | `make duty`, `make test-duty` | The load duty of each clock-gating candidate in the workload run; and its refusal of a wrong run |
 | `make tb-checker`, `make test-tb-checker` | The testbench with the slice state checker bound, and each assertion on a planted fault |
