@@ -9,6 +9,9 @@ if {[info exists ::clock_no_inverters] && $::clock_no_inverters} {
 if {[info exists ::clock_no_hold_wait] && $::clock_no_hold_wait} {
   lappend cts_options -no_tree_balance
 }
+if {[info exists ::clock_max_slew]} {
+  lappend cts_options -max_slew $::clock_max_slew
+}
 
 # Leave out the repair against switching neighbours, which no limit asks for. At the top's
 # global route it buffered 6,943 nets into or over the slices and overflowed the corridors.
