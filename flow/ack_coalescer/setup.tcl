@@ -71,6 +71,10 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_layers M5-M6
 set clock_max_skew 30
+# Leaf slew aim at the registers, in ps. The builder's own aim follows the period, and at
+# 800 ps its 33.1 ps (37.5 ps at 888.9 ps) took 24 more BUFx16f into the top's tree and its clock
+# network power 2.7% past the clock ratio (build F5); release 1.4's aim keeps the tree's size.
+set clock_max_slew 37.5
 set clock_no_inverters 1
 
 # Build each tree as early as it can be. The tree builder otherwise delayed clk_reg's tree by
