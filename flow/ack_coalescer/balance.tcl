@@ -134,7 +134,7 @@ proc balance_taps {delay_cell lead} {
   }
   puts [format "balance: slices' flip-flops at %.1f ps after the slices' delay cells" $aim]
   dict for {name pins} $groups {
-    dict set changes $name [expr {round(($aim - [balance_arrival $pins]) / $step)}]
+    dict set changes $name [expr {round(($aim + $::clock_group_lag - [balance_arrival $pins]) / $step)}]
   }
 
   # The divider follows the spine as it will be
@@ -277,7 +277,7 @@ proc fine_balance_taps {lead} {
       set target [expr {[balance_arrival [dict get $groups spine]] - $lead}]
     } else {
       set pins [dict get $groups $name]
-      set target $aim
+      set target [expr {$aim + $::clock_group_lag}]
     }
     set gap [expr {$target - [balance_arrival $pins]}]
     set vt [expr {$gap > 0 ? "R" : "SL"}]

@@ -85,6 +85,10 @@ set clock_no_hold_wait 1
 # insertion and skew aims are judged at SS, where the delay cells are relatively slower than
 # the slices' wire, so a balance on the mean of SS and FF left the spine 26 ps late at SS.
 set clock_balance_corners {slow}
+# How far the top's register groups sit after the slices' mean flip-flop at SS, in ps. A slice's
+# flip-flops spread 31 ps, most of it after their mean, and with the groups on the mean the
+# top's earliest registers set the flat flip-flop skew at 35.8 ps against 35 ps (build F7).
+set clock_group_lag 6.0
 set gate_balance_corners {slow fast}
 set clock_delay_cell BUFx2_ASAP7_75t_L
 set peer_delay_from 10.0
