@@ -521,6 +521,16 @@ within 0.8 ps of each other, and the groups stood 6.1 ps before to 1.7 ps
 after the slices' flip-flops; no group's first swap read nearer, for a
 reason not yet found, so the groups kept their whole-cell balance.
 
+From release 2.0 the groups are balanced 6 ps after the slices' mean
+flip-flop rather than on it. A slice's flip-flops spread about 31 ps at SS,
+most of it after their mean, so with the groups on the mean the top's
+earliest registers set the flat flip-flop skew (35.8 ps in build F7, 30.0 ps
+with the lag in build F8). The top's tree also aims its leaves at a slew of
+37.5 ps, release 1.4's figure, because the tree builder's own aim follows the
+period: at 800 ps its 33.1 ps took 24 more ``BUFx16f`` into the top's tree
+and the top's clock network power to 7.57 mW at 1.25 GHz, against 7.40 mW
+with the slower leaves (builds F5 and F7).
+
 In a slice, each clock gate is moved to the middle of its flip-flops before
 the tree is built, since placement leaves a gate on the edge of their box
 nearest its enable logic. The tree builder's skew limit in the slice is
