@@ -536,10 +536,11 @@ and 112 not reached.
 ECO 1
 -----
 
-ECO 1 (a ``CNP_THRESHOLD`` of 0 turns congestion notification off) changes
-the testbench and the reference model as a patch, ``eco/tb.patch``, which
-``make eco-source`` applies to a copy of the sources with the RTL and
-specification patches. The locked testbench stays as it is. In the patched
+ECO 1 (a ``CNP_THRESHOLD`` of 0 turns congestion notification off) changed
+the testbench and the reference model in release 1.4.1 as a patch, which
+that release applies to a copy of its sources. From release 2.0 the patched
+testbench and model are the testbench of the main line, and the RTL holds
+the function itself. The section below is the record of release 1.4.1. In the patched
 model a marked descriptor is neither counted nor compared while the
 threshold is 0, its record keeps the ``ecn`` bit, and a descriptor whose
 record would have been a CNP alone sends none. The register mirror stores a
@@ -594,7 +595,15 @@ patched bench (``make eco-function-ack_slice`` and
 ``make eco-function-ack_coalescer``). The top's bench alone catches every
 mutant and every control mutant. The slice's catches every mutant and 90%
 of the control mutants; mutant 92, argued above, survives, and 94 is caught
-only by the extra bench, as in release 1.3. Not tested: a descriptor
-in flight while the threshold changes (kept out of ``cnp_off`` on purpose),
-marks saturated at 255 with a threshold of 0, and a register reset while the
-threshold is 0. The model-checking models have no threshold-0 case.
+only by the extra bench, as in release 1.3. A descriptor in flight while
+the threshold changes and a register reset while the threshold is 0 were
+left out of ``cnp_off`` on purpose; release 2.0's threshold testbench (section
+Threshold testbench) covers them, and ``marks`` held at 254 under a threshold
+of 0 in place of the unreachable saturated count. The model-checking models
+have no threshold-0 case.
+
+On release 2.0's RTL the sign-off's function checks of the 1.25 GHz
+configurations (CI and run SO16) pass with the bench, both extra benches,
+coverage and mutants: the slice's bench catches every mutant and 95% of the
+control mutants (19 of 20, mutant 92 surviving), and the top's every mutant
+and every control mutant.
