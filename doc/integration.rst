@@ -12,6 +12,33 @@ and to the scan chains. The ports and their behaviour are defined in the
 Interface specification, and the pin sides in the Design specification,
 section Floorplan.
 
+Speed grades
+------------
+
+The same layout is signed off at both grades. The table gives the
+sign-off's figures of run SO17 for each level, with the flat timing of the
+two levels together. Figures on paths through the SRAM macros and the power
+figures are estimates, because the macros have a typical-only view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.25 GHz
+     - 1.125 GHz
+   * - ``clk`` and ``clk_reg`` periods
+     - 800 and 1,600 ps
+     - 888.9 and 1,777.8 ps
+   * - Setup slack at SS, slice, top, flat
+     - +52.6, +35.0, +27.7 ps
+     - +141.5, +85.3, +72.7 ps
+   * - Hold slack at FF, slice, top, flat
+     - +14.9, +8.1, +8.1 ps
+     - +14.9, +8.1, +8.1 ps
+   * - Power on the workload at TT, slice and top
+     - 30.13 and 129.54 mW
+     - 29.49 and 126.08 mW
+
 Clocks
 ------
 
@@ -182,6 +209,15 @@ The netlist and SPEF are written for each level. For flat timing you read
 the slice's netlist and SPEF once for each of ``u_slice0`` to ``u_slice3``.
 ASAP7 has one set of extraction rules, so the three SPEF files of a level
 differ only by the corner named in them.
+
+The written SDC files hold the 1.25 GHz grade's periods (``clk`` at 800 ps,
+``clk_reg`` at 1,600 ps), because the layout is built at that grade. At
+1.125 GHz the periods are 888.9 and 1,777.8 ps. The port budgets are the
+same in picoseconds at both grades, except the half-period budgets of
+``clk_reg_phase``, ``rst_n`` and the scan ports, which follow the period.
+The project's own functional constraints take the period from the
+variable ``CLK_PERIOD_PS`` (Design specification, section Corners and
+modes); the hand-off was written and checked at 800 ps only.
 
 The written SDC files read without any helper script. Their port delays name
 a ``-reference_pin``, which is the register clock pin whose arrival lies
