@@ -330,3 +330,74 @@ says, not after 16; the library has no MUX2 cell; and three bounds of
 release 1.4 are tighter than release 1.3's aims (hold buffers flat at most
 2,500, clock network power within 1% and sign-off power within 0.5% of
 release 1.3).
+
+Release 2.0 review
+------------------
+
+The plan of release 2.0, a 1.25 GHz speed grade on one layout per level with
+ECO 1 in the RTL, was checked against the requirements, the built design, its
+budgets and the records of runs SO14 and SO15, and the sign-off's rules on
+timing, power, the bench and the lock, for ordinary operation, limits and
+budgets together. The figures below are from the builds F1 to F6 in the run
+record, section Release 2.0, from run SO16 (the whole sign-off of all four
+configurations on build F5, which wrote the record) and from run SO17, the
+release run of 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 16 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 28
+     - Of the slice's 29.493 mW at release 1.4, 23 mW is the macros' fixed figure (5 mW per 256x64, 3 mW per 256x32), and 92 of the top's 125.95 mW. A bound of 15% more at 1.25 GHz would allow 3.7 mW of growth per slice, more than half of the part that can change.
+     - Medium
+     - The bounds keep the fixed part out of the margin: at 1.25 GHz the rest may rise by the clock ratio and 5% (slice 30.57 mW, top 131.6 mW), at 1.125 GHz by 3% (29.69 and 127.0 mW), and the clock network power by the ratio and 2% (5.47 and 7.51 mW).
+     - The power figures of both grades' sign-off and ``make clock-power`` at 1.25 GHz in SO17, against these bounds in the README's release note
+     - Passed in SO17: sign-off power 30.131 and 129.54 mW at 1.25 GHz, 29.490 and 126.08 mW at 1.125 GHz; clock network power 5.35 and 7.40 mW. The top's 7.57 mW on build F5 (run SO16) failed until its tree kept release 1.4's leaf slew (build F7)
+   * - 29
+     - At run SO14 the top's flat share of the event output is 396.0 ps; the rule of the share plus 50 ps gives 446 ps, and the slice's own worst event output path then fails by 24.5 ps at 800 ps while flat the same pins keep over 100 ps. The two worst paths leave through different pins.
+     - Medium
+     - The slice's budgets are set per pin group from the flat share of each group's worst path at 800 ps, within what leaves the slice's own worst path through the group its slack; ``evt_valid`` and ``evt_data`` are groups of their own (410 and 220 ps).
+     - The slice's sign-off at 1.25 GHz (its port budgets) and ``make check-budgets`` at 800 ps in SO17
+     - Passed in SO17: the slice's port budgets at both grades; flat at 800 ps every group keeps its slack, ``evt_valid`` with a share of 339.8 ps, 79.9 ps of slice slack and 181.7 ps flat
+   * - 30
+     - The sign-off gives the bench the first clock's period from the design file (0.8889 ns), and the power check wants the workload's clock at the SDC's period within 1%, so with the SDC at 800 ps both 1.25 GHz configurations would fail power, and the top would count its slices' power from the 1.125 GHz run.
+     - Medium
+     - Each grade has design files of its own (period and target 0.8 ns), and the 1.25 GHz top takes its slices' power and verdict from the ``ack_slice_1250mhz`` run.
+     - The power and bench checks of both 1.25 GHz configurations in SO16 and SO17
+     - Passed in SO16 and SO17: the 1.25 GHz bench and workload run ``clk`` at 0.8 ns, and the power check takes the slices from their 1.25 GHz run
+   * - 31
+     - The 1.25 GHz limits keep the cell ceilings of 52,000 and 28,000, twice the requirements' estimates, which the pending row ``limits_cells`` already lists.
+     - Low
+     - Declined: the ceiling is twice each level's estimate on purpose, because synthesis settings alone move the count by half, and both grades share one netlist, so they keep one ceiling. The size figures are compared with the estimates in the project's own records.
+     - The size check of both grades and the pending row ``limits_cells``
+     - Declined
+   * - 32
+     - Once the lock holds release 1.4.1's testbench and the grade's limits, a rebuild of release 1.4.1 or earlier fails its lock check, and the patched testbench fails release 1.4's RTL at the threshold-0 test.
+     - Low
+     - The releases up to 1.4.1 keep their own sign-off runs (SO3 to SO15) as their record, and the README's note on release 2.0 says so.
+     - The README's release note of 2.0
+     - Passed
+   * - 33
+     - ``CNP_THRESHOLD`` is at most 255, and a count that meets it sends the CNP and clears ``marks``, so the planned case of ``marks`` saturated at 255 under a threshold of 0 cannot be reached.
+     - Low
+     - The case is ``marks`` at 254 under a threshold of 255, then 0 with marked descriptors (no CNP, ``marks`` held), then 255 again (a CNP at the next mark). The saturation arm of ``marks_inc`` is excluded from coverage with that reason.
+     - The threshold testbench (Test plan, section Threshold testbench), an extra bench of all four configurations, in CI and SO17
+     - Passed: the testbench passes on release 2.0's RTL at 0.8 and 0.8889 ns and in every configuration's bench check, and fails on release 1.4's RTL with 242 errors
+   * - 34
+     - ``TICK_PERIOD`` resets to 1,125 cycles, 1 us only at 1.125 GHz, so the default ACK delay shortens from 8 to 7.2 us at 1.25 GHz.
+     - Low
+     - The reset value stays, because the testbench holds it, and the Integration notes tell the user of the faster grade to program 1,250.
+     - The Integration notes, section Register defaults at 1.25 GHz
+     - Passed
+
+Facts corrected at this review: the inner slices take 12 cycles and have
+three to spare, so only the outer path has just one; the flat paths into
+the outer slices at SO15 (+62.4 and +70.2 ps) are scan inputs timed in
+``func`` against half the period, not descriptor paths; and the hold bound
+gave only the FF figures, while at SS they are +47.5, +37.7 and +37.6 ps.

@@ -31,7 +31,7 @@ figures are estimates, because the macros have a typical-only view.
      - 888.9 and 1,777.8 ps
    * - Setup slack at SS, slice, top, flat
      - +52.6, +35.0, +27.7 ps
-     - +141.5, +85.3, +72.7 ps
+     - +141.5, +85.3, +83.1 ps
    * - Hold slack at FF, slice, top, flat
      - +14.9, +8.1, +8.1 ps
      - +14.9, +8.1, +8.1 ps

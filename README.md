@@ -8,14 +8,14 @@ wheel. It is built in ASAP7 as a top level, `ack_coalescer`, around four
 copies of one hardened partition, `ack_slice`, and one layout serves two
 speed grades, 1.125 GHz and 1.25 GHz. Each slice holds
 1,024 flows in four 256x64 SRAM banks and runs a 256-slot timer wheel in one
-256x32 SRAM, so the block holds 20 macros. As placed it has 111,280 cells of
-synthesized logic and 130,651 cells in all, taps and fill left out, of which
-1,584 are spare cells for metal-only changes (run SO14).
+256x32 SRAM, so the block holds 20 macros. As placed it has 111,814 cells of
+synthesized logic and 130,391 cells in all, taps and fill left out, of which
+1,584 are spare cells for metal-only changes (run SO17).
 
 ![Routed top level: four slices, the spine in the middle, corridors above and below](doc/images/ack_coalescer.png)
 
 The routed top, 602 x 121.2 um, drawn by `make readme-picture`
-from the layout of run SO14. The clock trees of both levels over their
+from the layout of run SO17. The clock trees of both levels over their
 layouts are in [doc/images](doc/images) (`ack_slice_clock_tree.png`,
 `ack_coalescer_clock_tree.png`), drawn by `make clock-tree-pictures` from the
 same run.
@@ -366,81 +366,152 @@ held by then. CI passed at d964643. Releases 1.0 (7dfbad1), 1.0.1 (4e3f539), 1.1
 | `clk_reg` after `clk` | +20.8 ps | +20.8 ps |
 | SRAM leads | 32.9 to 39.5 ps | unchanged (no clock wire moved) |
 
+## Release 2.0
+
+Release 2.0 adds a 1.25 GHz speed grade. One layout per level, built at
+800 ps, is signed off twice: at 1.125 GHz with the requirements' limits
+(configurations `ack_slice` and `ack_coalescer`) and at 1.25 GHz with the
+grade's locked limits (`ack_slice_1250mhz` and `ack_coalescer_1250mhz`).
+The outline, pin sides and pin order are release 1.4's. Release 2.0 is
+commit da6a817. Run SO17 ran one `make signoff` from a clean sibling clone
+of that commit at four threads and four sign-off jobs, then `make handoff`:
+`SIGNOFF PASS` on all four configurations (29 checks on each slice
+configuration and 30 on each top), and `make checks`, `make correlation`,
+`make clock-power` at 1.25 GHz and `make check-flat-1125` passed inside
+it. The hand-off manifest names da6a817 with a clean tree and 47 files. CI
+passed at that commit. A first start of SO17 stopped in the top's GDS merge
+on a full disk and was started again from an empty folder at the same
+commit. The commits after da6a817 hold only documents, generated tables,
+pictures and report excerpts (in [runs/signoff/SO17](runs/signoff/SO17)).
+
+- ECO 1 is in the RTL in its plainest form: the register block stores a
+  written 0 in `CNP_THRESHOLD`, the slice makes one nonzero test of its
+  registered threshold, each bank's update stage counts a mark and compares
+  only when it is set, and the record's `ecn` flag keeps the raw bit. The
+  testbench, model and Interface specification are release 1.4.1's patched
+  ones, and ECO 1's patches, scripts and configurations stay with release
+  1.4.1 (e4a2aff), which builds them from its own commit.
+- The functional period is each configuration's mode variable
+  `CLK_PERIOD_PS`, so one SDC per level and mode serves both grades, and each
+  grade has design files of its own, from which the testbench and the power
+  workload take their clock. The 1.25 GHz top takes its slices' power and
+  verdict from the 1.25 GHz slice run.
+- No RTL change was needed for timing. The trial at 800 ps (build F1) had 17
+  failing endpoints in the slice and one in the top at the clock tree stage,
+  which the routed repair closed with LVT and SLVT swaps.
+- The slice's stages give `scan_en` the same 6-cycle budget as the top's
+  (4.8 ns at 800 ps), which `make check-scan-enable` proves flat.
+- The slice's port budgets were set again from flat timing at 800 ps, per
+  pin group, with `evt_valid` and `evt_data` apart.
+- Each bank's stage gates hang from the net of its earliest gate, with a
+  strong driver, and a delay buffer in front of each moved gate gives it back
+  the arrival that the tree gave it. The top's tree aims its leaves at
+  release 1.4's slew of 37.5 ps.
+- A testbench of its own tests `CNP_THRESHOLD` changes with descriptors in
+  flight, `marks` held under a threshold of 0 and a register reset while it
+  is 0, in every configuration.
+
+The lock now holds release 1.4.1's testbench and the 1.25 GHz limits, so a
+rebuild of release 1.4.1 or any earlier release fails its lock check against
+today's lock. Those releases keep their own sign-off runs (SO3 to SO15) as
+their record, and they stay buildable from their commits.
+
+| Figure, flat at SS unless said | Release 1.4 (run SO14) | Release 2.0 (run SO17) | Bound of 2.0 |
+|---|---|---|---|
+| Sign-off setup at 800 ps, slice, top, flat | (+43.8, +47.3, +33.0 ps at 888.9 ps) | +52.6, +35.0, +27.7 ps | at least 0: met |
+| Sign-off setup at 888.9 ps, slice, top, flat | +43.8, +47.3, +33.0 ps | +141.5, +85.3, +83.1 ps | at least 0: met |
+| Sign-off hold at SS, both grades, slice, top, flat | +47.5, +37.7, +37.6 ps | +49.4, +31.3, +30.8 ps | at least 0: met |
+| Sign-off hold at FF, both grades, slice, top, flat | +14.9, +7.7, +7.7 ps | +14.9, +8.1, +8.1 ps | at least 0: met |
+| SLVT share, slices, top, flat | 1.6% flat | 1.6%, 8.9%, 2.5% | at most 35%: met |
+| Hold buffers, flat (`make check-targets`) | 2,378 | 2,163 | at most 3,000: met |
+| `clk` insertion; flip-flop skew; `clk_reg` after `clk`, SS | 371.0; 33.5; +20.8 ps | 392.8; 30.0; +14.5 ps | at most 400; at most 35; 0 to +40 ps: met |
+| Tree buffers and inverters per slice, gates apart | 754 | 711 | at most 754: met |
+| Sign-off power at 1.25 GHz, slice and top | 29.493 and 125.95 mW at 1.125 GHz | 30.131 and 129.54 mW | at most 30.57 and 131.6 mW: met |
+| Sign-off power at 1.125 GHz, slice and top | 29.493 and 125.95 mW | 29.490 and 126.08 mW | at most 29.69 and 127.0 mW: met |
+| Clock network power at TT at 1.25 GHz, slice and top | 4.83 and 6.63 mW at 1.125 GHz | 5.35 and 7.40 mW | at most 5.47 and 7.51 mW: met |
+| Latency; throughput per 1,000 cycles, spread and one bank | 14 cycles; 1000.0 and 499.7 | 14 cycles; 1000.0 and 499.7 | at most 15; at least 999 and 499: met |
+| Outline, pin sides, pin order | 134 x 100 um and 602 x 121.2 um | unchanged (floorplan check and die areas of the record) | unchanged: met |
+
+The SRAMs keep their clock lead of 35 ps: at 800 ps it costs their
+address, data and enable paths nothing (worst address setup +65.6 ps), and a
+slice built with no lead (build F6) needed 597 hold buffers on SRAM pins
+against 19. The builds F1 to F8, the trial's failing endpoints by path
+class and the causes of each change are in [runs/runs.rst](runs/runs.rst),
+section Release 2.0.
+
 ## Status
 
-Release 1.4 passes the whole sign-off at both levels (runs SO14 and SO15),
-and ECO 1 passes the whole sign-off of both ECO configurations on the same layouts (run SO15, whose ECO sign-offs ran again at e4a2aff after a figure was added to the record). CI proves both placed netlists equal to the RTL.
-These items stay open:
+Release 2.0 passes the whole sign-off of all four configurations on one
+layout per level (run SO17), and every check of the project passed in
+the same run. CI proves both placed netlists
+equal to the RTL and runs the function checks at 1.25 GHz. These items stay
+open:
 
-- The slice's tree has 754 buffers, against release 1.4's bound of 751 and
-  the aim of 700 that release 1.2 set. The builder pads 15 armed map gates
-  around the spare flip-flops; merging those buffers broke the flip-flop
-  skew bound, and no other attempt was made (pending row `tree_cells`).
-- The remaining hold buffers (2,378 flat) pad mostly the slice's input
-  ports (1,127), where an input register stands about 20 ps after the
-  register that the budgets count from and a need of about 15 ps at FF
-  takes two `BUFx4`.
-- ECO 1 changed shapes on every routing layer of each level (M1 to M6 in
-  the slice, M1 to M7 in the top), because the router took the zero test's
-  long nets and the top's rerouted tie net up to them; the route held every
-  other wire. Nets with a non-default rule (the clock trunks) stay ordinary
-  in the ECO's route session and are compared after it, since as special
-  wiring they lose their double spacing.
-- The ECO scripts find the cells they change from the registers around them
-  and check the structure they expect; the top's first script took the
-  merge gate's zero term by pin position, and the sign-off's equivalence,
-  RTL and gate simulation checks failed until it found the term by its
-  fan-in (run record, section Release 1.4.1).
+- The slice's tree has 711 buffers and inverters, within release 2.0's
+  bound of 754 but over the aim of 700 that release 1.2 set (pending row
+  `tree_cells`).
+- The flat flip-flop skew is 30.0 ps against 35 ps, and it rests on the
+  top's register groups being balanced 6 ps after the slices' mean and on
+  delay buffers in front of two of bank 0's stage gates; the slice's
+  flip-flops alone spread 31 ps at SS. One delay buffer overshoots its aim
+  by 9.6 ps, because the list's fastest cell adds 18 ps.
+- The coverage exclusion of `marks_inc`'s saturation arm matches the whole
+  line, so it leaves out both arms of the `?:`; the increment arm is reached
+  in every run.
+- The threshold testbench cannot tell an update that reaches the slices up
+  to 11 cycles late from one in time, since the ports do not show when an
+  update happens, and it cannot tell a held count of 254 from 255; its
+  stimulus is fixed, `rec_ready` stays high and the ticks are stopped.
+- The hand-off SDC files hold the 1.25 GHz periods; the 1.125 GHz grade's
+  hand-off constraints were not written or checked.
 - The top's scan chains keep their order by location. The timer derives
   `clk_reg`'s activity at its gate from the gate's clock and enable, so
   `make clock-power` takes `clk_reg`'s branch as `clk` behind its gate. The
-  SRAM clock pins see 52 to 54 ps of slew at SS; no limit covers them. The
   scan order's model of hop delay and hold was fitted on run SO8's slice.
-- The locked limits plan 52,000 and 28,000 cells, twice the requirements'
-  26,000 and 14,000 (pending row `limits_cells`).
-- Slice mutant 92 survives and mutant 94 is caught only by the extra
-  testbench; the Test plan gives the argument. ECO 1's test leaves out a
-  descriptor in flight while the threshold changes, marks saturated at 255
-  with a threshold of 0, and a register reset while it is 0.
+- The locked limits of both grades plan 52,000 and 28,000 cells, twice the
+  requirements' 26,000 and 14,000 (pending row `limits_cells`).
+- Slice mutant 92 survives; the Test plan gives the argument.
 - The slice state checker runs in the project's own testbench targets, not
   in the sign-off's bench runs. Both flows time `scan_en` over 6 `clk`
-  cycles at the top, an exception of the flow only, which `make
-  check-scan-enable` covers. The top's supply mesh carries extra M7 straps
-  at each slice's middle.
+  cycles, an exception of the flow only, which `make check-scan-enable`
+  covers. The top's supply mesh carries extra M7 straps at each slice's
+  middle.
 - The SRAM macros have a typical-only timing view and no power model, so
   timing on paths through them, power and IR drop are estimates.
+- The lock now fails the lock check of releases 1.4.1 and earlier, whose own
+  runs (SO3 to SO15) stand as their record.
 
 ## Targets and results
 
-Every figure is from run SO15 at commit d964643, on the layouts of ECO 1
-(release 1.4.1): the whole sign-off of each ECO configuration, and `make
-eco-checks` on the ECO layouts. Release 1.4's own figures (run SO14) are in
-its release note above.
+Every figure is from run SO17 at commit da6a817: the whole sign-off of each
+configuration, and the project's own checks on the same layouts. Where the
+grades differ, the 1.25 GHz figure comes first.
 
-| Target | Limit | Measured (SO15, ECO 1) |
+| Target | Limit | Measured (SO17) |
 |---|---|---|
-| Core clock 1.125 GHz, setup at SS | 888.9 ps, slack >= 0 | slice +43.5 ps, top +47.5 ps, flat +33.3 ps (estimates where a path touches an SRAM) |
-| Hold at SS and FF | slack >= 0 | slice +14.9 ps, top +7.7 ps, flat +7.7 ps (FF; +37.6 ps at SS) |
-| Register clock, divided, synchronous | 562.5 MHz | `clk_reg` from the divider's clock gate, timed with `clk`, no exception |
+| Core clock, setup at SS | 800 ps (1.25 GHz) and 888.9 ps (1.125 GHz), slack >= 0 | slice +52.6 and +141.5 ps, top +35.0 and +85.3 ps, flat +27.7 and +83.1 ps (estimates where a path touches an SRAM) |
+| Hold at SS and FF | slack >= 0 | slice +14.9 ps, top +8.1 ps, flat +8.1 ps (FF; at SS +49.4, +31.3 and +30.8 ps), the same at both grades |
+| Register clock, divided, synchronous | half the core clock | `clk_reg` from the divider's clock gate, timed with `clk`, no exception |
 | Modes | func, shift at 100 MHz | both timed at SS, TT and FF |
 | Uncertainty | 25 ps setup, 10 ps hold | as set, sdc check passes |
-| Port budgets | descriptor 360, record 400, AXI 800 ps | sdc and clocks checks pass, port skew 12.8 ps (slice) and 6.4 ps (top) on `clk` at SS |
-| Slice utilization at RTL freeze | 54% | 53.4% of the rows after global placement, spares included |
+| Port budgets | descriptor 360, record 400, AXI 800 ps | sdc and clocks checks pass, port skew 5.7 ps (slice) and 6.0 ps (top) on `clk` at SS |
+| Slice utilization at RTL freeze | 54% | 53.7% of the rows after global placement, spares included |
 | Plain channels | <= 12 um | 10.0 um |
 | Layers | slices M1-M6, top M7, M8/M9 power | routing check passes at both levels |
-| SLVT share | <= 35% | 1.6% flat |
-| Static IR drop (estimate) | 3% (slice 1%, top 2%) | slice 0.31%, top 0.59% |
-| Insertion delay on `clk` | <= 595 ps | 371.0 ps SS, 236.6 ps FF |
-| Insertion delay on `clk_reg` | <= 714 ps | 391.8 ps SS, 210.3 ps FF |
-| Skew per domain, flat | <= 100 ps | 55.5 ps SS and 45.8 ps FF on `clk` with the SRAM leads (33.5 ps SS over the flip-flops), 5.4 ps SS on `clk_reg` |
-| Hold buffers | < 10% of cell area | 0.54% of cell area flat (2,378 cells) |
-| Cells as placed | about 118,000 | 111,280 of synthesized logic, 130,651 in all, 1,584 of them spares (cell classes of run SO14, which ECO 1 keeps) |
+| SLVT share | <= 35% | 1.6% in the slices, 8.9% in the top, 2.5% flat |
+| Static IR drop (estimate) | 3% (slice 1%, top 2%) | at 1.25 GHz, slice 0.64%, top 0.84% |
+| Insertion delay on `clk` | <= 595 ps | 392.8 ps SS, 242.4 ps FF |
+| Insertion delay on `clk_reg` | <= 714 ps | 407.3 ps SS, 214.4 ps FF |
+| Skew per domain, flat | <= 100 ps | 61.7 ps SS and 44.6 ps FF on `clk` with the SRAM leads (30.0 ps SS over the flip-flops), 9.9 ps SS on `clk_reg` |
+| Hold buffers | < 10% of cell area | 0.50% of cell area flat (2,163 cells) |
+| Cells as placed | about 118,000 | 111,814 of synthesized logic, 130,391 in all, 1,584 of them spares (cell classes of the SO17 layouts) |
 | Throughput, flows spread | 1 per cycle (limit 999 per 1,000) | 1000.0 |
 | Throughput, one bank | 1 per 2 cycles (limit 499 per 1,000) | 499.7 |
 | Latency without contention | <= 15 cycles | 14 (outer slices), 12 (inner) |
-| DRC, LVS | clean | pass at both levels |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | top 99.6% and 99.2%, 100% and 100%; slice 99.4% and 98.5%, 100% and 90% |
-| Clock network power at TT | release 1.4 bounds | slice 4.83 mW, top 6.63 mW, flat 25.96 mW |
+| DRC, LVS | clean | pass at both levels and both grades |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | top 99.6% and 99.6%, 100% and 100%; slice 99.4% and 99.3%, 100% and 95% |
+| Sign-off power (estimate) | bounds of release 2.0 | slice 30.131 and 29.490 mW, top 129.54 and 126.08 mW |
+| Clock network power at TT, 1.25 GHz | bounds of release 2.0 | slice 5.35 mW, top 7.40 mW, flat 28.80 mW |
 
 ## Building
 
