@@ -322,7 +322,7 @@ change on release 1.4's routed layouts: a write of 0 to `CNP_THRESHOLD` is
 stored as 0 and turns congestion notification off, as 0 in `BYTE_THRESHOLD`
 turns off the byte trigger. Release 1.4's RTL and scripts stay as they are;
 the RTL, testbench, model and Interface specification changes are patches
-in [eco/](eco), and `make signoff` rebuilds release 1.4, applies the ECO to
+in `eco/` at that release's commit, and its `make signoff` rebuilds release 1.4, applies the ECO to
 each level and signs off both the base and the ECO configurations
 (Specification, section Functional ECOs). The Interface specification of
 release 1.4.1 is `doc/interface.rst` with `eco/interface.patch` applied,
