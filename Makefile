@@ -76,16 +76,43 @@ ci-layout:
 # make call, which then takes its slice views from the routed slice. Every part runs, and the
 # target fails if any failed.
 FINAL_STAGES = SLICE_STAGE=6_final TOP_STAGE=6_final
-.PHONY: signoff
-signoff:
+.PHONY: signoff signoff-configs disk-space
+signoff: disk-space
 	$(MAKE) gds-ack_slice
 	$(MAKE) slice-views gds-ack_coalescer
 	@status=0; \
-	for config in $(GRADE_CONFIGS); do \
-	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_JOBS) || status=1; \
-	done; \
+	$(MAKE) -j 2 signoff-configs drc-draws || status=1; \
 	$(MAKE) checks $(FINAL_STAGES) || status=1; \
 	$(MAKE) correlation $(FINAL_STAGES) || status=1; \
 	$(MAKE) clock-power test-clock-power $(FINAL_STAGES) || status=1; \
 	$(MAKE) check-flat-1125 $(FINAL_STAGES) || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: some part failed"; fi; exit $$status
+
+signoff-configs:
+	@status=0; \
+	for config in $(GRADE_CONFIGS); do \
+	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_JOBS) || status=1; \
+	done; exit $$status
+
+# More draws of the DRC deck's windows on each level at 1.25 GHz, one seed at a time, beside
+# the whole sign-offs. The sign-off itself draws its windows without a seed.
+DRC_SEEDS ?= 2 3
+DRC_JOBS ?= 6
+DRC_DRAWS := $(foreach level,$(LEVELS),$(foreach seed,$(DRC_SEEDS),$(level)_1250mhz_seed$(seed)))
+.PHONY: drc-draws
+drc-draws:
+	@status=0; \
+	for draw in $(DRC_DRAWS); do \
+	  config=$${draw%_seed*}; seed=$${draw##*_seed}; \
+	  echo "drc-draws: $$config with seed $$seed"; \
+	  $(SIGNOFF) run signoff/$$config.toml --only drc --seed $$seed -j $(DRC_JOBS) \
+	    --out build/signoff/drc/$$draw || status=1; \
+	done; exit $$status
+
+# Free space under build/ before a whole run, which writes about 11 GB there
+SIGNOFF_FREE_GB ?= 30
+disk-space:
+	@mkdir -p build
+	@free=$$(df -Pk build/. | awk 'NR == 2 { print int($$4 / 1048576) }'); \
+	  echo "disk-space: $$free GB free under build/, $(SIGNOFF_FREE_GB) GB needed"; \
+	  test "$$free" -ge $(SIGNOFF_FREE_GB) || { echo "disk-space: FAIL, not enough free space for a whole run"; exit 1; }

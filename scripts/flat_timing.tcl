@@ -170,6 +170,37 @@ if {$report eq "timing"} {
         -format full_clock_expanded -fields {slew capacitance fanout} >> $details
     }
   }
+
+  # Name the worst setup path, then find the worst one of the function alone
+  # The kit's scan flip-flops keep a setup check on SI that no SE condition guards, so
+  # functional mode also times scan_in to the first flip-flop of each chain against the port's
+  # budget, with scan_en held low. The function's margin leaves out paths from the scan
+  # ports, to scan_out and into SI pins. False paths set here stay in this session only.
+  if {$corner eq "SS" && $mode eq "func"} {
+    set worst [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
+    if {$worst eq ""} { error "flat_timing: no setup path" }
+    row setup_worst_start [get_full_name [get_property $worst startpoint]] "-" 1
+    row setup_worst_end [get_full_name [get_property $worst endpoint]] "-" 1
+    set_false_path -from [get_ports {scan_en scan_in[*]}]
+    set_false_path -to [get_ports {scan_out[*]}]
+    set function ""
+    foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 200 -endpoint_path_count 1] {
+      if {![string match */SI [get_full_name [get_property $path endpoint]]]} {
+        set function $path
+        break
+      }
+    }
+    if {$function eq ""} { error "flat_timing: no functional setup path among the 200 worst" }
+    set slack [expr {[get_property $function slack] * 1.0}]
+    row setup_wns_function_ps [format %.1f $slack] ">= 0" [expr {$slack >= 0}]
+    row setup_function_start [get_full_name [get_property $function startpoint]] "-" 1
+    row setup_function_end [get_full_name [get_property $function endpoint]] "-" 1
+    set channel [open $details a]
+    puts $channel "\nWorst setup path of the function alone"
+    close $channel
+    report_checks -path_delay max -through [get_property $function endpoint] -from [get_property $function startpoint] \
+      -format full_clock_expanded -fields {slew capacitance fanout} >> $details
+  }
   puts "flat_timing: worst boundary paths in $details"
 }
 
