@@ -147,6 +147,8 @@ test-checks: check-views $(CHECKS_DIR)/cells/kit_cells.v
 	@$(call expect_failure,flat_timing,$(TEST_DIR)/flat.log,^setup_wns_ps .* FAIL$$,env $(CHECK_ENV) CLK_PERIOD_PS=400 \
 	  FLAT_REPORT=timing FLAT_MODE=func FLAT_CORNER=SS FLAT_RESULTS=$(TEST_DIR)/flat.rows \
 	  $(PNR_RUN) scripts/flat_timing.tcl)
+	@grep -E '^setup_wns_function_ps .* FAIL$$' $(TEST_DIR)/flat.log || \
+	  { echo "test-checks: the function's own setup margin passed at 400 ps, see $(TEST_DIR)/flat.log"; exit 1; }
 	@echo "test-checks: port-group budgets against a 400 ps clock"
 	@$(call expect_failure,flat_budgets,$(TEST_DIR)/budgets.log,^desc_in_share .* FAIL$$,env $(CHECK_ENV) CLK_PERIOD_PS=400 \
 	  FLAT_REPORT=budgets FLAT_MODE=func FLAT_CORNER=SS FLAT_RESULTS=$(TEST_DIR)/budgets.rows \
@@ -219,14 +221,41 @@ test-correlation:
 	  python3 scripts/correlation.py --build tests/cases/correlation/build --views tests/cases/correlation/views \
 	  --grade '' --run test --out $(TEST_DIR)/correlation)
 
-# Budget and clock tables of the Integration notes, from the flat checks of the final layouts
+# Budget and clock tables of the Integration notes, from the flat checks of the final layouts, and
+# the README's targets and the Release notes' figures, from the records of release run DOC_RUN.
+# The run's commit is read from its hand-off manifest, not from the checkout.
+# DOC_TABLES_FLAGS="--no-function-rows --no-drc-draws" accepts a run made before the flat check
+# wrote the function's own setup rows and before the extra DRC draws, and marks those figures as
+# not in the run.
 DOC_RUN ?= local
-.PHONY: doc-tables
+DOC_TABLES_FLAGS ?=
+RELEASE_TABLES = python3 scripts/release_tables.py --run $(DOC_RUN) --build $(BUILD_ROOT) --views $(CHECK_VIEWS) \
+  --views-1125 $(CHECK_VIEWS)_1125mhz --cell-classes $(CHECKS_DIR)/cell_classes.rst $(DOC_TABLES_FLAGS)
+.PHONY: doc-tables test-doc-tables
 doc-tables: cell-classes
-	@python3 scripts/doc_tables.py --views $(CHECK_VIEWS) --run $(DOC_RUN) --out doc/generated
-	@{ echo ".. Run $(DOC_RUN) at commit $$(git rev-parse --short HEAD)."; cat $(CHECKS_DIR)/cell_classes.rst; } \
-	  > doc/generated/cell_classes.rst
+	@commit=$$($(RELEASE_TABLES) --show-commit) || { echo "$$commit"; exit 1; }; \
+	  python3 scripts/doc_tables.py --views $(CHECK_VIEWS) --run $(DOC_RUN) --commit $$commit --out doc/generated && \
+	  { echo ".. Run $(DOC_RUN) at commit $$commit."; cat $(CHECKS_DIR)/cell_classes.rst; } > doc/generated/cell_classes.rst
 	@echo "doc-tables: wrote doc/generated/cell_classes.rst"
+	@$(RELEASE_TABLES)
+
+# The release tables from a slice report without its power figure, which the generator must refuse
+DOC_TESTS := $(CHECKS_DIR)/tests/doc_tables
+test-doc-tables: CHECK_VIEWS = $(CHECKS_DIR)/slice_6_final.top_6_final
+test-doc-tables:
+	@rm -rf $(DOC_TESTS) && mkdir -p $(DOC_TESTS)
+	@echo "test-doc-tables: $(BUILD_ROOT)/signoff/ack_slice/report.json without power_mw"
+	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["figures"]["power_mw"]; \
+	  json.dump(report, open(sys.argv[2], "w"), indent=1)' $(BUILD_ROOT)/signoff/ack_slice/report.json $(DOC_TESTS)/ack_slice.json
+	@printf '%s\n' file,sha256,stage,run,commit,tree ack_slice/ack_slice.gds,0,6_final,test,0000000000000000000000000000000000000000,clean \
+	  > $(DOC_TESTS)/MANIFEST.csv
+	@cp README.md doc/release_notes.rst doc/integration.rst $(DOC_TESTS)/
+	@$(call expect_failure,release_tables,$(DOC_TESTS)/missing_figure.log,$(DOC_TESTS)/ack_slice.json has no figure power_mw$$,\
+	  $(RELEASE_TABLES) --run test --manifest $(DOC_TESTS)/MANIFEST.csv --record ack_slice=$(DOC_TESTS)/ack_slice.json \
+	    --readme $(DOC_TESTS)/README.md --notes $(DOC_TESTS)/release_notes.rst --integration $(DOC_TESTS)/integration.rst)
+	@cmp -s README.md $(DOC_TESTS)/README.md && cmp -s doc/release_notes.rst $(DOC_TESTS)/release_notes.rst && \
+	  cmp -s doc/integration.rst $(DOC_TESTS)/integration.rst || \
+	  { echo "test-doc-tables: the generator wrote a document after failing"; exit 1; }
 
 # Scan hops of each level by clock branch and by direction of clock arrival at FF and SS
 HOPS_SLICE_STAGE ?= 6_final
