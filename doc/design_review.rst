@@ -357,7 +357,7 @@ release run of 2.0.
      - Of the slice's 29.493 mW at release 1.4, 23 mW is the macros' fixed figure (5 mW per 256x64, 3 mW per 256x32), and 92 of the top's 125.95 mW. A bound of 15% more at 1.25 GHz would allow 3.7 mW of growth per slice, more than half of the part that can change.
      - Medium
      - The bounds keep the fixed part out of the margin: at 1.25 GHz the rest may rise by the clock ratio and 5% (slice 30.57 mW, top 131.6 mW), at 1.125 GHz by 3% (29.69 and 127.0 mW), and the clock network power by the ratio and 2% (5.47 and 7.51 mW).
-     - The power figures of both grades' sign-off and ``make clock-power`` at 1.25 GHz in SO17, against these bounds in the README's release note
+     - The power figures of both grades' sign-off and ``make clock-power`` at 1.25 GHz in SO17, against these bounds in the Release notes, section Release 2.0
      - Passed in SO17: sign-off power 30.131 and 129.54 mW at 1.25 GHz, 29.490 and 126.08 mW at 1.125 GHz; clock network power 5.35 and 7.40 mW. The top's 7.57 mW on build F5 (run SO16) failed until its tree kept release 1.4's leaf slew (build F7)
    * - 29
      - At run SO14 the top's flat share of the event output is 396.0 ps; the rule of the share plus 50 ps gives 446 ps, and the slice's own worst event output path then fails by 24.5 ps at 800 ps while flat the same pins keep over 100 ps. The two worst paths leave through different pins.
@@ -380,8 +380,8 @@ release run of 2.0.
    * - 32
      - Once the lock holds release 1.4.1's testbench and the grade's limits, a rebuild of release 1.4.1 or earlier fails its lock check, and the patched testbench fails release 1.4's RTL at the threshold-0 test.
      - Low
-     - The releases up to 1.4.1 keep their own sign-off runs (SO3 to SO15) as their record, and the README's note on release 2.0 says so.
-     - The README's release note of 2.0
+     - The releases up to 1.4.1 keep their own sign-off runs (SO3 to SO15) as their record, and the Release notes, section Release 2.0, say so.
+     - The Release notes, section Release 2.0
      - Passed
    * - 33
      - ``CNP_THRESHOLD`` is at most 255, and a count that meets it sends the CNP and clears ``marks``, so the planned case of ``marks`` saturated at 255 under a threshold of 0 cannot be reached.

@@ -202,7 +202,7 @@ off with.
      -
      - Flat timing with the block's parasitics
    * - SDC
-     - ``func``, ``shift``
+     - ``func``, ``shift``, at each grade
      - The block's clocks and port budgets, to check the chip's constraints against
 
 The netlist and SPEF are written for each level. For flat timing you read
@@ -210,14 +210,25 @@ the slice's netlist and SPEF once for each of ``u_slice0`` to ``u_slice3``.
 ASAP7 has one set of extraction rules, so the three SPEF files of a level
 differ only by the corner named in them.
 
-The written SDC files hold the 1.25 GHz grade's periods (``clk`` at 800 ps,
-``clk_reg`` at 1,600 ps), because the layout is built at that grade. At
-1.125 GHz the periods are 888.9 and 1,777.8 ps. The port budgets are the
-same in picoseconds at both grades, except the half-period budgets of
-``clk_reg_phase``, ``rst_n`` and the scan ports, which follow the period.
-The project's own functional constraints take the period from the
-variable ``CLK_PERIOD_PS`` (Design specification, section Corners and
-modes); the hand-off was written and checked at 800 ps only.
+The SDC files are written for each level, mode and grade, with the grade in
+the name (``ack_coalescer_func_1250mhz.sdc``, ``ack_coalescer_func_1125mhz.sdc``
+and so on). The functional files set ``clk`` at 800 or 888.9 ps and
+``clk_reg`` at 1,600 or 1,777.8 ps. The port budgets are the same in
+picoseconds at both grades, except the half-period budgets of
+``clk_reg_phase``, ``rst_n`` and the scan ports, which follow the period. The
+shift files set 10 ns at both grades and are the same file under two names.
+``make handoff`` reads each file back in a session of its own and fails
+unless it reads without warnings and the timer holds the grade's periods and
+the top's half-period budgets.
+
+``make handoff`` then times each level's hand-off netlist and SPEF with its
+grade's functional SDC, one corner a session, the top over the slice's
+Liberty view of the same corner. The rows are in ``reports/`` of each level.
+The table gives these figures beside the sign-off's.
+
+.. BEGIN handoff-timing
+
+.. END handoff-timing
 
 The written SDC files read without any helper script. Their port delays name
 a ``-reference_pin``, which is the register clock pin whose arrival lies
