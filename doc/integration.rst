@@ -16,7 +16,7 @@ Speed grades
 ------------
 
 The same layout is signed off at both grades. The table gives the
-sign-off's figures of run SO17 for each level, with the flat timing of the
+sign-off's figures of run SO18 for each level, with the flat timing of the
 two levels together. Figures on paths through the SRAM macros and the power
 figures are estimates, because the macros have a typical-only view.
 
@@ -38,6 +38,17 @@ figures are estimates, because the macros have a typical-only view.
    * - Power on the workload at TT, slice and top
      - 30.13 and 129.54 mW
      - 29.49 and 126.08 mW
+
+At 800 ps the flat worst path runs from the record register
+``u_event_arbiter.rec_data[59]`` to the ``rec_data[59]`` port, against the
+record link's 400 ps budget, so the function's own margin is its +27.7 ps.
+At 888.9 ps the worst path (+83.1 ps) runs from ``scan_in[0]`` to the SI pin
+of the first flip-flop of slice 0's chain 0, and the function alone keeps
++116.6 ps on the same ``rec_data[59]`` path. Functional mode times
+``scan_in`` to SI with ``scan_en`` held low, because the kit's scan
+flip-flops check SI whatever SE holds, against half the period as the
+port's budget. A chip timing run in functional mode will therefore report
+your scan inputs against that budget too.
 
 Clocks
 ------

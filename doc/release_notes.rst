@@ -1,14 +1,13 @@
 Release notes
 =============
 
-The current release is 2.0, at commit da6a817. It adds a 1.25 GHz speed
-grade to the 1.125 GHz grade of the earlier releases: one layout per level,
-built at 800 ps, is signed off at both grades, each against its own locked
-limits. Release run SO17 gave ``SIGNOFF PASS`` on all four configurations,
-and the project's own checks passed on the same layouts. ECO 1, a write of
-0 to ``CNP_THRESHOLD`` that turns congestion notification off, is part of
-the RTL from this release on. The notes below run from the oldest release
-to the newest.
+The current release is 2.0.1, at commit 966f891. It keeps release 2.0's
+layouts, which sign off the block at two speed grades, 1.125 GHz and
+1.25 GHz, and completes the hand-off: each level's constraints at both
+grades, read back and timed with its netlist and SPEF. Release run SO18
+gave ``SIGNOFF PASS`` on all four configurations, and the project's own
+checks passed on the same layouts. The notes below run from the oldest
+release to the newest.
 
 Release 1.0
 -----------
@@ -733,9 +732,16 @@ section Release 2.0.
 Release 2.0.1
 -------------
 
-Release 2.0.1 keeps release 2.0's RTL, the timing content of its
-constraints, its flow settings and its layouts, and completes the hand-off
-as an integrator reads it.
+Release 2.0.1 is commit 966f891. It keeps release 2.0's RTL, the timing
+content of its constraints, its flow settings and its layouts, and completes
+the hand-off as an integrator reads it. Run SO18 ran one ``make signoff`` and
+one ``make handoff`` from a clean sibling clone of that commit at four
+threads, uninterrupted, and reproduced the DEF and GDS files of both levels
+byte for byte. It gave ``SIGNOFF PASS`` on all four configurations, the
+four extra DRC draws passed, and ``make checks``, ``make correlation``,
+``make clock-power`` and ``make check-flat-1125`` passed inside it. The
+hand-off manifest names 966f891 with a clean tree and 63 files. CI passed at
+that commit.
 
 - ``make handoff`` writes each level's SDC for each mode at each grade, with
   the grade in the file name, and reads each back for the grade's clock

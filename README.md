@@ -10,12 +10,12 @@ speed grades, 1.125 GHz and 1.25 GHz. Each slice holds 1,024 flows in four
 256x64 SRAM banks and runs a 256-slot timer wheel in one 256x32 SRAM, so the
 block holds 20 macros. As placed it has 111,814 cells of synthesized logic
 and 130,391 cells in all, taps and fill left out, of which 1,584 are spare
-cells for metal-only changes (run SO17).
+cells for metal-only changes (run SO18).
 
 ![Routed top level: four slices, the spine in the middle, corridors above and below](doc/images/ack_coalescer.png)
 
 The routed top is 602 x 121.2 um. `make readme-picture` draws it from the
-layout of run SO17, and `make clock-tree-pictures` draws the clock tree of
+layout of run SO18, and `make clock-tree-pictures` draws the clock tree of
 each level over its layout into [doc/images](doc/images) from the same run.
 
 ## Targets and results
@@ -58,15 +58,25 @@ Figures from run SO18 at commit 966f891. Where the grades differ, the 1.25 GHz f
 
 ## Status
 
-Release 2.0 (commit da6a817) is the current release, and every figure in
-this README comes from its release run, SO17. That run gave `SIGNOFF PASS`
-on all four configurations, one layout per level signed off at both
-grades, and `make checks`, `make correlation`, `make clock-power` and
-`make check-flat-1125` passed inside it. The hand-off manifest names
-da6a817 with a clean tree. CI, which passed at that commit, proves both
-placed netlists equal to the RTL and runs the function checks at 1.25 GHz.
-Every bound that release 2.0 set is met, and the
-[Release notes](doc/release_notes.rst) give each bound with its figure.
+Release 2.0.1 (commit 966f891) is the current release, and every figure in
+this README comes from its release run, SO18. It keeps release 2.0's
+layouts, whose DEF and GDS files the run reproduced byte for byte. The run
+gave `SIGNOFF PASS` on all four configurations, one layout per level signed
+off at both grades, the two extra DRC draws per level passed, and
+`make checks`, `make correlation`, `make clock-power` and
+`make check-flat-1125` passed inside it. The hand-off holds each level's
+constraints at both grades, read back and timed with the level's netlist
+and SPEF at SS and FF, and its manifest names 966f891 with a clean tree.
+CI, which passed at that commit, proves both placed netlists equal to the
+RTL and runs the function checks at 1.25 GHz. Every bound that release 2.0
+set is met, and the [Release notes](doc/release_notes.rst) give each bound
+with its figure.
+
+The flat worst path at 800 ps is a functional one, from the record register
+`rec_data[59]` to its port (+27.7 ps). At 888.9 ps the worst path runs from
+`scan_in[0]` to a scan input in slice 0 (+83.1 ps), which functional mode
+times because the kit's scan flip-flops check SI whatever SE holds, and the
+function alone keeps +116.6 ps (Runs, section Release 2.0.1).
 
 These items stay open:
 
