@@ -76,7 +76,7 @@ The flat worst path at 800 ps is a functional one, from the record register
 `rec_data[59]` to its port (+27.7 ps). At 888.9 ps the worst path runs from
 `scan_in[0]` to a scan input in slice 0 (+83.1 ps), which functional mode
 times because the kit's scan flip-flops check SI whatever SE holds, and the
-function alone keeps +116.6 ps (Runs, section Release 2.0.1).
+function alone keeps +116.6 ps ([Runs](runs/runs.rst), section Release 2.0.1).
 
 These items stay open:
 
@@ -113,6 +113,20 @@ These items stay open:
 - The top's supply mesh carries extra M7 straps at the middle of each slice.
 - The SRAM macros have a typical-only timing view and no power model, so
   timing on paths through them, power and IR drop are estimates.
+- Each DRC draw covers about a fifth of a level's windows (36 of 140 in the
+  slice, 159 of 793 in the top), and its report does not say which, so the
+  share of windows that all draws of SO18 covered together is not known.
+- The hand-off reads back the maximum budgets of five top ports at each
+  grade (`rst_n`, `scan_in[0]`, `scan_out[0]`, `scan_in[16]`,
+  `scan_out[16]`), not the minimum budgets, `clk_reg_phase`, `scan_en` or
+  the slice's fixed budgets.
+- The hand-off compares the top's synthesis and floorplan stamps, which hash
+  the slice views by their full path, so it refuses a build that was copied
+  from another checkout even when every file is the same.
+- The targets table keeps a few cells by hand, which no record holds: the
+  note on SRAM paths, the register clock's result, the overall IR drop of
+  3%, the cell estimate, the throughput rates, the latency limit, the DRC
+  and LVS limit and both power bounds.
 - The lock now fails the lock check of releases 1.4.1 and earlier. Their
   own runs (SO3 to SO15) stand as their record.
 
