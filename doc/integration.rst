@@ -149,9 +149,10 @@ gives 1 us ticks only at 1.125 GHz:
      - 8 us
      - 7.2 us
 
-An armed flow is acknowledged between ``ACK_DELAY`` and ``ACK_DELAY + 1``
-ticks after it was armed (Interface specification, section Ticks and
-timers), so 7.2 to 8.1 us after it at 1.25 GHz with the defaults. For 1 us
+An armed flow is acknowledged at the ``ACK_DELAY``-th tick advance after it
+was armed, between ``ACK_DELAY - 1`` and ``ACK_DELAY`` tick periods later
+(Interface specification, section Ticks and timers), so 6.3 to 7.2 us after
+it at 1.25 GHz with the defaults (7 to 8 us at 1.125 GHz). For 1 us
 ticks at 1.25 GHz, write 1,250 to ``TICK_PERIOD``. Write it again after
 every ``s_axi_aresetn``, because that reset returns it to 1,125.
 

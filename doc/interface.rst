@@ -314,24 +314,35 @@ Ticks and timers
 ----------------
 
 The block counts ``clk`` cycles and sends a tick to every slice once in
-``TICK_PERIOD`` cycles. Each slice counts the ticks that it has received and
+``TICK_PERIOD`` cycles. After a core reset the first tick comes
+``TICK_PERIOD`` ``clk`` cycles after the first edge that samples ``rst_n``
+high. While ``TICK_PERIOD`` is 0 the tick counter holds 0, so the first tick
+after a nonzero write comes a full period after the counter compares against
+it. Each slice counts the ticks that it has received and
 not yet scanned (saturating at 255). Each slice has its own current tick,
 which starts at 0 after a core reset. Whenever the slice's scanner has
 finished the slot of the current tick (every timer operation of the slot has
 passed the update stage) and a received tick is waiting, the current tick
 advances by one and ``ACK_DELAY`` is sampled for the arms of the new tick.
-Arms made before the first tick advance after a core reset use the
-``ACK_DELAY`` value in effect during the state fill. An arm made in the cycle
+A slice's current tick advances 3 (slices 1 and 2) or 4 (slices 0 and 3)
+``clk`` cycles after each tick, once its scanner has finished the slot
+before. Arms made before the first tick advance after a core reset use the
+``ACK_DELAY`` value in effect 8 ``clk`` cycles before ``desc_ready`` rises: a
+write whose ``s_axi_bvalid`` rises on that edge or earlier applies in all four
+slices, and a later one in none. An arm made in the cycle
 of a tick advance belongs to the old tick. The scanner then looks for flows whose ACK is due at the new
 tick and sends each of them a timer operation, which passes through the same
 pipeline as a descriptor and in order with the descriptors of that flow.
 
 Arms made during one tick are all due at the same later tick, at least two
-ticks away, so an armed flow is acknowledged between ``ACK_DELAY`` and
-``ACK_DELAY + 1`` ticks after it was armed, unless the scanner is behind.
-The scanner falls behind only in a bank that receives descriptors at its
-full rate: a timer operation then waits for a free cycle of the bank, and
-after waiting 2,048 cycles takes one by force. A forced operation costs one
+ticks away, so an armed flow is acknowledged at the ``ACK_DELAY``-th tick
+advance after it was armed, between ``ACK_DELAY - 1`` and ``ACK_DELAY`` tick
+periods later, unless the scanner is behind. A timer operation issues only in
+a cycle in which its bank's ingress queue is empty, and after waiting 2,048
+cycles takes one by force. The scanner therefore falls behind only in a bank
+whose ingress queue does not empty: one that receives descriptors at its full
+rate, any bank while records wait for ``rec_ready``, and every bank when
+``TICK_PERIOD`` is shorter than the scan of a slot. A forced operation costs one
 SRAM cycle, or two when it sends an ACK, so a saturated bank still accepts
 at least 499 descriptors per 1,000 cycles on average over any window of
 10,000 cycles or more (a single window of 1,000 cycles that holds a forced
@@ -410,7 +421,7 @@ registers.
      - RO
      - 0
      - 0
-     - 1 when the descriptor link is open (the state fill after a core reset has ended)
+     - 1 when the descriptor link is open (the state fill after a core reset has ended). A read accepted on or after the ``clk`` edge on which ``desc_ready`` rises at the end of the fill returns 1, and one accepted before it returns 0
    * - 0x40 + 16 * s
      - ``ACK_COUNT`` of slice s
      - RO
@@ -439,11 +450,14 @@ registers.
 ``ACK_DELAY`` stores the clamped value, and a read returns it. The other RW
 registers store the value written, 0 included. The counters wrap at 2^32,
 count a record when it is transferred on the record link, and are cleared
-by a core reset only.
+by a core reset only. A counter read accepted on the first two ``clk`` edges
+that sample ``rst_n`` low may return the count from before the reset; later
+reads return 0.
 
 The responses are OKAY (``2'b00``) for a legal access, SLVERR (``2'b10``) for
 a write to a read-only register or an access whose address bits 1:0 are not
-zero, and DECERR (``2'b11``) for an address with no register. DECERR wins where
+zero, and DECERR (``2'b11``) for an address with no register. An address has
+a register when its word address (bits 7:2) does. DECERR wins where
 both apply (a misaligned address with no register, such as 0x15). An access with
 an error response changes nothing, and its read data is zero.
 
@@ -465,10 +479,12 @@ Collisions
      - Outcome
    * - A read and a write to one register accepted on the same ``clk_reg`` edge
      - The read returns the value before the write
+   * - A read accepted on a later ``clk_reg`` edge than a write to the same register, before the write response is taken
+     - The read returns the written value
    * - A counter read while its slice sends a record
-     - The read returns the count at the ``clk_reg`` edge that accepted the read; a record in the same ``clk`` cycle may or may not be counted
+     - The read returns the count at the ``clk_reg`` edge that accepted the read; a record transferred on that same ``clk`` edge may or may not be counted
    * - A write to ``BYTE_THRESHOLD`` or ``CNP_THRESHOLD`` in mid-traffic, including a write to or from 0
-     - Descriptors whose update starts 8 or more ``clk`` cycles after the write's ``s_axi_bvalid`` rises use the new value; those before may use either
+     - Descriptors transferred on or after the ``clk`` edge on which the write's ``s_axi_bvalid`` rises use the new value; earlier ones may use either
    * - A write to ``ACK_DELAY`` in mid-traffic
      - Each slice uses the new value from its first tick advance that starts 8 or more ``clk`` cycles after ``s_axi_bvalid`` rises; arms of one tick always use one value
    * - A write to ``TICK_PERIOD``
@@ -478,7 +494,7 @@ Collisions
    * - A timer operation and descriptors of one flow
      - They update the flow in the order in which they enter the bank's pipeline; the descriptor that finds the flow due sends the ACK, and the timer operation then finds it disarmed
    * - A timer operation and a descriptor wanting the same bank cycle
-     - The descriptor goes first; the timer operation takes the next free cycle, or a forced one after 2,048 cycles
+     - The descriptor goes first; the timer operation takes a cycle in which its bank's ingress queue is empty, or a forced one after 2,048 cycles
    * - An arm and the scanner at one wheel slot
      - An arm never targets the slot being scanned (``ACK_DELAY`` is at least 2); arms of one tick are written to their slot before the scanner reads that slot
 
@@ -493,10 +509,10 @@ Resets
      - What it does
    * - ``rst_n`` low
      - 8 ``clk`` cycles
-     - Empties every queue and pipeline, drops records not yet transferred, clears every flow's state, the ticks, the wheel and the record counters. ``desc_ready`` and ``rec_valid`` are low during the reset and stay low (``desc_ready``) until the state fill has ended, 300 ``clk`` cycles at most after ``rst_n`` rises. The registers and the AXI4-Lite port are not touched, and accepted AXI4-Lite transfers complete.
+     - Empties every queue and pipeline, drops records not yet transferred, clears every flow's state, the ticks, the wheel and the record counters. A descriptor transferred on the first ``clk`` edge that samples ``rst_n`` low is dropped with the queues. ``desc_ready`` and ``rec_valid`` are low during the reset and stay low (``desc_ready``) until the state fill has ended, 300 ``clk`` cycles at most after ``rst_n`` rises. The registers and the AXI4-Lite port are not touched, and accepted AXI4-Lite transfers complete.
    * - ``s_axi_aresetn`` low
      - 2 ``clk_reg`` cycles
-     - Returns the RW registers to their defaults and drops AXI4-Lite transfers in progress. All AXI4-Lite ready and valid outputs are low during the reset. The core keeps running; descriptors updated 8 or more ``clk`` cycles after the reset begins use the default thresholds, and the default ACK delay applies from the next tick advance after that.
+     - Returns the RW registers to their defaults and drops AXI4-Lite transfers in progress. All AXI4-Lite ready and valid outputs are low during the reset. The core keeps running; descriptors transferred on or after the first ``clk_reg`` edge that samples ``s_axi_aresetn`` low use the default thresholds, the default ACK delay applies from the first tick advance that starts 8 or more ``clk`` cycles after the reset begins, and the tick counter compares against the default ``TICK_PERIOD`` from 8 ``clk`` cycles after the reset begins.
 
 The minimum lengths cover the block's own reset pipeline. ``rst_n`` reaches
 the inner slices through three register stages and the outer ones through

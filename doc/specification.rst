@@ -205,8 +205,9 @@ cycles, because the read and the write of each update share the macro's
 single port. A full bank holds back the descriptors behind its head at the
 dispatcher, which keeps them in order.
 
-Descriptors have priority at a bank. A timer operation takes a free bank
-cycle, and after waiting 2,048 cycles it takes the next cycle by force. The
+Descriptors have priority at a bank. A timer operation takes a cycle in
+which its bank's ingress queue is empty, and after waiting 2,048 cycles it
+takes the next cycle by force. The
 scanner keeps one waiting timer operation per bank and restarts its wait when
 the operation issues, so two forced operations in one bank are at least
 2,048 cycles apart. A forced operation costs one SRAM cycle for the read, and
