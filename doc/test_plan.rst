@@ -325,8 +325,9 @@ levels meet the bars of 26 of 30 and 14 of 20 before and after. In run
 Top mutant 22 inverts bit 1 of the reset value of ``cur_tick`` in
 ``u_slice1.u_wheel``, so the slice's current tick starts at 2. The Interface
 specification (section Ticks and timers) says that the current tick starts at
-0 after a core reset and that arms made before the first tick advance use the
-``ACK_DELAY`` of the state fill. A flow armed then is due at tick
+0 after a core reset and that arms made before the first tick advance after a
+core reset use the ``ACK_DELAY`` value in effect 8 ``clk`` cycles before
+``desc_ready`` rises. A flow armed then is due at tick
 ``ACK_DELAY``. ``reset_tick`` therefore sees the timer ACK two ticks early
 under the mutant. The same test catches any other bit of that reset value,
 and a lost reset, because each moves the ACK out of its one-tick window.
@@ -406,21 +407,27 @@ error, and so is a descriptor that owes a record and sends none. The run ends
 with ``BENCH PASS``, or with ``BENCH FAIL`` and a ``$fatal``, which exits
 non-zero.
 
-The window rule comes from the Interface specification. A descriptor whose
-update starts 8 or more ``clk`` cycles after the write's ``s_axi_bvalid``
-rises uses the new value, and one before may use either (section
-Collisions); after a register reset the default holds from 8 cycles after
-the reset begins (section Resets), which the bench takes as the first
-``clk_reg`` edge that samples ``s_axi_aresetn`` low. The ports do not show
-when an update starts, so the bench bounds it: not before the descriptor's
-transfer, and before the transfer of its record (for a descriptor that sends
-no record, before the record of the flow's next descriptor or the end of 64
-quiet cycles). A written value may apply from the cycle in which the write is
-first presented on the AXI4-Lite port, since nothing can use a value before
-it is written, and must apply from ``s_axi_bvalid`` + 8; the old value may
-apply until then. A descriptor whose bounds lie in the span of one value is
-checked against that value alone, any other against each value that its
-bounds allow.
+The rule is the Interface specification's (section Collisions, the row of a
+write to ``BYTE_THRESHOLD`` or ``CNP_THRESHOLD`` in mid-traffic, and section
+Resets, the ``s_axi_aresetn`` row). The bench checks a looser window, which
+follows from that rule and from its own bounds on when an update starts. The
+ports do not show when an update starts, so the bench bounds it: not before
+the descriptor's transfer, and before the transfer of its record (for a
+descriptor that sends no record, before the record of the flow's next
+descriptor or the end of 64 quiet cycles). A written value may apply from the
+cycle in which the write is first presented on the AXI4-Lite port, since
+nothing can use a value before it is written, and must apply to an update that
+starts 8 or more ``clk`` cycles after the write's ``s_axi_bvalid`` rises; the
+default must apply to one that starts 8 or more ``clk`` cycles after the first
+``clk_reg`` edge that samples ``s_axi_aresetn`` low. The old value may apply
+until then. An update starts no earlier than its descriptor's transfer, so
+every descriptor that the bench holds to the new value is held to it by the
+Interface specification too, and one that it holds to the old value had its
+update before the write was presented; the window stays true. The converse
+does not hold: a descriptor transferred in the 8 cycles from the rise (or from
+that ``clk_reg`` edge) may pass with either value. A descriptor whose bounds
+lie in the span of one value is checked against that value alone, any other
+against each value that its bounds allow.
 
 .. list-table::
    :header-rows: 1
@@ -467,7 +474,7 @@ bounds allow.
        edges after the 48th; then four marked descriptors to each C, D and S
      - AXI4-Lite ready and valid low during the reset; ``CNP_THRESHOLD``
        reads 4 after it, and the other RW registers their defaults; the
-       flows S against 0 and 4 by the window rule (35 checked against 0
+       flows S against 0 and 4 by the bench's window (35 checked against 0
        alone, 23 in the window, of which 12 fit only 0 and 11 only 4, and 64
        against 4 alone); C sends its one CNP at its 2nd marked descriptor
        and D at its 4th, counted from the held marks against 4
