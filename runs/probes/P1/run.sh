@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Port probe P1: builds port_probe.sv over the RTL with Verilator and runs each
-# case at both clock periods; writes port_probe.log beside this script.
+# case at both clock periods; writes build/probes/P1/port_probe.log.
 set -euo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 repo=$(cd "$here/../../.." && pwd)
@@ -24,5 +24,5 @@ run() { echo "+period_ns=$1 ${*:2}"; $work/obj/Vport_probe +period_ns="$@" | gre
   for s in 278 280 282; do run 0.8 +case=status +start=$s; done
   for s in 400 402; do run 0.8 +case=thresh +start=$s; done
   for s in 600 601; do for o in 0 1 2 3; do run 0.8 +case=counters +start=$s +offset=$o; done; done
-} > "$here/port_probe.log"
-cat "$here/port_probe.log"
+} > $work/port_probe.log
+cat $work/port_probe.log
